@@ -1,0 +1,514 @@
+.. ============================================================================
+.. spec.rst: edge placement checker engine specification
+.. ============================================================================
+
+=====================================================
+Edge placement checker engine (epc_engine)
+=====================================================
+
+1 Design
+========
+
+The engine measures where drawn layout edges lie in an e-beam image. It
+holds one 128 x 128 tile of 8-bit pixels in SRAM while the next tile is
+loaded, walks every edge descriptor of the tile's list in sites at a
+programmed pitch, samples a 16-point profile along the edge normal at each
+site, fits the edge position to 1/64 pixel and reports the edge placement
+error against a tolerance class. The chip carries twelve engines, one per
+beam group. One engine is hardened flat in ASAP7 at 1.4 GHz with 18
+``fakeram_256x64`` macros.
+
+The fixed names are listed in the table below.
+
+============================  ==============================================
+Item                          Name or value
+============================  ==============================================
+Level and top module          ``epc_engine``, one flat level
+Core clock                    ``clk_core``, 714 ps (1.4 GHz)
+Register clock                ``clk_cfg``, 4.0 ns (250 MHz), asynchronous
+Modes                         ``func``, ``shift`` (both clocks 10 ns)
+Resets                        ``rst_core_n``, ``rst_cfg_n``, active low
+Sizing parameter              ``LANES``, default 8, accepted 4 to 10
+Throughput figure             ``FIGURE sustained_pct <value>``
+============================  ==============================================
+
+2 Data formats
+==============
+
+2.1 Tile
+--------
+
+A tile is 128 x 128 pixels of 8 bits, sent as 2048 beats of 64 bits in
+raster order. Beat n holds row y = n[10:4] and word column c = n[3:0].
+Byte j of the beat (bits 8j+7 to 8j) is pixel x = 8c + j. ``pix_tlast``
+marks beat 2047.
+
+2.2 Edge descriptor
+-------------------
+
+Each descriptor is one 64-bit beat of the edge stream. Positions are in
+sixteenths of a pixel, with pixel (x, y) covering [16x, 16x + 16).
+
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+10:0       ``x``          site 0 position, x, sixteenths of a pixel
+21:11      ``y``          site 0 position, y, sixteenths of a pixel
+24:22      ``dir``        direction of the edge normal (table 2.3)
+36:25      ``length``     walk length along the tangent, sixteenths per axis
+40:37      ``tol_class``  tolerance class, index into TOL0 to TOL15
+56:41      ``edge_id``    edge identifier, copied into every record
+62:57      reserved       ignored
+63         ``empty``      the tile has no edges (section 4.6)
+=========  =============  ====================================================
+
+2.3 Directions
+--------------
+
+The normal (nx, ny) gives the direction in which the profile runs, so
+sample 15 lies on the positive side. The tangent is (tx, ty) = (-ny, nx).
+
+=====  ===========  ============
+dir    (nx, ny)     (tx, ty)
+=====  ===========  ============
+0      (+1, 0)      (0, +1)
+1      (+1, +1)     (-1, +1)
+2      (0, +1)      (-1, 0)
+3      (-1, +1)     (-1, -1)
+4      (-1, 0)      (0, -1)
+5      (-1, -1)     (+1, -1)
+6      (0, -1)      (+1, 0)
+7      (+1, -1)     (+1, +1)
+=====  ===========  ============
+
+Odd directions are diagonal.
+
+2.4 Result record
+-----------------
+
+Each site gives one 64-bit record on the result stream, in the order in
+which the sites were walked.
+
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+15:0       ``edge_id``    from the descriptor
+27:16      ``site``       site index i along the edge
+37:28      ``offset``     fitted edge position along the normal, signed,
+                          1/64 pixel (section 5.3); this is the edge
+                          placement error
+41:38      ``tol_class``  from the descriptor
+57:42      ``peak``       unscaled gradient magnitude m at the peak
+58         ``pass``       the site passes the tolerance check
+59         ``no_edge``    the peak is below the minimum gradient
+60         ``no_fit``     the peak is at m1 or m14
+61         ``clipped``    a sample point was clamped into the tile
+62         ``empty``      record of an empty tile, all other fields zero
+                          except ``edge_id``
+63         reserved       zero
+=========  =============  ====================================================
+
+3 Memories and bank map
+=======================
+
+All 18 memories are ``fakeram_256x64`` macros behind the wrapper
+``epc_sram_256x64``. Sixteen hold the tile in two halves (A and B) of
+eight banks, and two hold the edge queue.
+
+Pixel (x, y) lies in row r = y, word column c = x[6:3] and byte x[2:0].
+Its bank is (r + 3c) mod 8 and its address is {r[6:0], c[3]}. The four
+words of any 2 x 2 neighbourhood fall in banks b, b + 1, b + 3 and b + 4
+(mod 8), so they never share a bank, and five rows of one column fall in
+five banks.
+
+Each half is in one of four states: free, filling, ready or active. The
+loader fills a free half, a full half becomes ready, the site generator
+makes the oldest ready half active when it starts the matching edge list,
+and frees it once the last read of that list has returned. Only one half is
+active at a time, and the loader only writes a half that is not active, so
+a read and a write never meet in one macro.
+
+The edge queue keeps descriptor i (0 to 511, a ring) in queue SRAM i[0] at
+address i[8:1]. Bit 62 of the stored word is replaced by the descriptor's
+``edge_tlast``.
+
+The macro clock is gated with the macro's chip enable, so an idle macro
+draws no clock power.
+
+4 Operation
+===========
+
+4.1 Tile loading
+----------------
+
+``pix_tready`` is high while a half is filling or free and the core is out
+of reset. Beat n is written to the filling half at the bank and address of
+section 3. A tile ends at beat 2047 or at a beat with ``pix_tlast``,
+whichever comes first, and its half becomes ready. A ``pix_tlast`` on any
+beat other than 2047, or a beat 2047 without it, sets the sticky
+``frame_error`` status bit.
+
+4.2 Edge queue
+--------------
+
+``edge_tready`` is high while the queue holds fewer than 512 descriptors
+and the core is out of reset, except in a cycle in which the queue reads
+the SRAM that the next write would use. The read goes first, and
+``edge_tready`` is low for that cycle. A four-entry prefetch buffer feeds
+the site generator.
+
+4.3 Edge walk
+-------------
+
+The site generator starts a list when a descriptor is waiting and a half is
+ready. It makes the oldest ready half active and loads the shadow
+configuration (section 6.2) in that cycle. Site i of an edge lies at
+
+    (x + i * P * tx, y + i * P * ty)
+
+in sixteenths, for i = 0, 1, ... while i * P <= length, with P the shadow
+PITCH (a PITCH of 0 is used as 1). An edge therefore has
+floor(length / P) + 1 sites. When a site is issued, the site generator
+reads the tolerance limit of the descriptor's class and the minimum
+gradient from the shadow copy, and both travel with the site to the fit,
+so a later configuration change never alters a site already issued.
+
+A site is issued only while the site generator holds one of 16 credits,
+one for each entry of the result FIFO. A credit returns when a record
+leaves the FIFO on the result stream, so backpressure on ``res_tready``
+stops new sites and nothing else.
+
+After the descriptor with ``edge_tlast`` has been walked and every read of
+the list has returned, the half is freed and the TILES counter steps.
+
+4.4 Sample points
+-----------------
+
+Sample k (0 to 15) of a site lies at (sx, sy) = site + a_k * (nx, ny). Along
+an axis normal a_k = (2k - 15) * 4 sixteenths, a half-pixel step. Along a
+diagonal normal a_k is given by the table below, which is
+round((2k - 15) * 2.828) and keeps the half-pixel step along the normal
+within 1/32 pixel on each axis.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+k      8     9     10    11    12    13    14    15
+a_k    3     8     14    20    25    31    37    42
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+For k = 0 to 7, a_k = -a_(15-k).
+
+Each coordinate is clamped to the range 0 to 2031, so the 2 x 2
+neighbourhood lies in the tile. The record is flagged ``clipped`` if any
+coordinate of any of the site's 16 points was clamped. The clamped point
+gives x0 = sx[10:4], fx = sx[3:0], y0 = sy[10:4] and fy = sy[3:0].
+
+4.5 Interpolation
+-----------------
+
+With P00 = pixel (x0, y0), P10 = (x0 + 1, y0), P01 = (x0, y0 + 1) and
+P11 = (x0 + 1, y0 + 1), the sample is
+
+    s = (P00 * (16 - fx) + P10 * fx) * (16 - fy) + (P01 * (16 - fx) + P11 * fx) * fy
+
+which is exact and fits 16 bits (at most 65280).
+
+4.6 Empty tiles
+---------------
+
+A tile without edges is sent as one descriptor with ``empty`` set and
+``edge_tlast``. It takes a credit, frees its half like any other list, and
+returns one record with ``empty`` set, its ``edge_id`` and ``res_tlast``.
+A descriptor with ``empty`` set gives one empty record and no sites
+wherever it stands.
+
+4.7 Result stream
+-----------------
+
+Records leave through a 16-entry FIFO. ``res_tlast`` is set on the record
+of the last site of the descriptor that carried ``edge_tlast``. The result
+stream never stalls the pipeline behind the site generator.
+
+5 Edge fit
+==========
+
+5.1 Gradient
+------------
+
+For k = 1 to 14 the central difference is g_k = s_(k+1) - s_(k-1) and its
+magnitude m_k = abs(g_k), at most 65280. Along an axis normal the weighted
+magnitude is w_k = m_k. Along a diagonal normal the two differences span 11
+or 12 sixteenths per axis, so each is scaled by the other span to put all
+fourteen on one scale: w_k = 11 * m_k for k = 2, 5, 10 and 13 (span 12),
+and w_k = 12 * m_k otherwise (span 11). A weighted magnitude fits 20 bits.
+
+5.2 Peak
+--------
+
+The peak p is the index of the largest w_k, k = 1 to 14, the lowest index
+on a tie. A peak at 1 or 14 has no fit, and the record is flagged
+``no_fit``. If the unscaled magnitude m_p is below the shadow MIN_GRAD that
+travelled with the site, the record is flagged ``no_edge``. The ``peak``
+field carries m_p.
+
+5.3 Parabolic fit
+-----------------
+
+Sample k lies at b_k = (2k - 15) * 16 in 1/64 pixel along the normal. For
+2 <= p <= 13:
+
+    num = w_(p+1) - w_(p-1)
+    den = 2 * w_p - w_(p-1) - w_(p+1)
+    offset = (b_p * den + 16 * num) / den,  rounded toward zero
+
+The peak is at least as large as both neighbours, so den >= 0 and
+abs(num) <= den, and the vertex lies within half a step (16 units) of
+b_p. A zero denominator gives offset = b_p. The whole offset is rounded
+toward zero, not its fractional part alone. For p = 1 or 14 the offset is
+b_p. The offset lies within -192 to +192.
+
+Example: w_7 = 60, w_8 = 100, w_9 = 80 and p = 8 give b_8 = 16, num = 20,
+den = 60 and offset = (960 + 320) / 60 = 21.33, reported as 21.
+
+5.4 Tolerance check
+-------------------
+
+The site passes when neither ``no_fit`` nor ``no_edge`` is set and
+abs(offset) <= the tolerance limit that travelled with the site.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks and resets
+---------------------
+
+``clk_core`` clocks everything except the register port, the register file
+and the register side of the bridge, which run on ``clk_cfg``. Each reset
+asserts asynchronously and releases through a two-flop synchronizer
+(``epc_reset_sync``) in its own domain; in ``test_mode`` the synchronizer
+is bypassed by the reset port. All other flops reset synchronously, since
+the kit's scan flops have no reset pin, and every clock gate is open while
+its domain's reset is asserted.
+
+``pix_tready``, ``edge_tready`` and ``res_tvalid`` are forced low by
+``rst_core_n`` as soon as it is asserted, and ``cfg_ack`` by ``rst_cfg_n``,
+not at the next clock edge. No port accepts a transfer while the logic
+behind it is in reset.
+
+A core reset alone empties the pipeline, frees both halves, flushes the
+edge queue, drops ``res_tvalid``, clears the counters and the sticky
+``frame_error``, and keeps the configuration (section 6.2). The tile
+distributor must resume at beat 0 of a tile and the first descriptor of
+its list after a core reset, because the engine cannot tell where an
+interrupted tile or list would continue.
+
+A register reset alone returns the registers to their defaults and raises
+an update, so the core takes the defaults at its next tile start.
+
+The pass-through has no handshake and no reset.
+
+6.2 Configuration crossing
+--------------------------
+
+Writes change the register file only. A write to COMMIT copies the
+register file into a transfer image in the ``clk_cfg`` domain and toggles
+the update request. The core synchronizes the request (two flops), copies
+the transfer image into its staging copy and toggles the acknowledge
+back, which the register side synchronizes too. While an update is
+pending, every further write is held (``cfg_ack`` is not given) until the
+acknowledge returns. Reads are never held. The staging copy moves into the
+shadow copy when the site generator starts a list.
+
+The register side sees the core reset through its own reset synchronizer
+(``core_in_reset``, asserted asynchronously by ``rst_core_n``). While it
+is set, the request toggle is held at zero and writes are acknowledged
+without waiting for the core. When it clears, the register side copies
+the register file into the transfer image and raises one update, so
+leaving core reset counts as an update and the core regains the
+configuration that was committed or written before or during its reset.
+
+6.3 Status crossing
+-------------------
+
+The core publishes a status copy (STATUS flags and the three counters)
+only after the last copy was acknowledged, with a publish toggle and an
+acknowledge toggle, each through a two-flop synchronizer. The data beside
+the toggle stays still until the acknowledge returns. A read returns the
+last copy without waiting. While ``core_in_reset`` is set, or after a
+register reset until a fresh copy arrives, the copy's valid bit is clear
+and the counters read zero.
+
+7 Registers
+===========
+
+``cfg_addr`` is a register index. Registers are listed below. Unlisted
+addresses read zero and ignore writes, and are acknowledged.
+
+========  ============  ====  =========  ===================================
+Index     Name          Mode  Reset      Contents
+========  ============  ====  =========  ===================================
+0x00      ID            RO    0x45504301 fixed identifier
+0x01      PITCH         RW    0x010      [11:0] site pitch, sixteenths
+0x02      MIN_GRAD      RW    0x0800     [15:0] minimum peak magnitude m_p
+0x03      COMMIT        WO    -          any write raises an update
+0x04      STATUS        RO    0          [0] copy valid, [1] core in reset,
+                                         [2] list active, [3] frame_error,
+                                         [5:4] half A state, [7:6] half B
+                                         state (0 free, 1 filling, 2 ready,
+                                         3 active)
+0x05      RECORDS       RO    0          records accepted on the result
+                                         stream
+0x06      TILES         RO    0          lists completed
+0x07      STALLS        RO    0          lane cycles lost to bank
+                                         conflicts
+0x10-1F   TOL0-TOL15    RW    0x020      [9:0] tolerance limit, 1/64 pixel
+========  ============  ====  =========  ===================================
+
+Bits not listed read zero. The configuration registers (PITCH, MIN_GRAD,
+TOL0 to TOL15) take effect at the first tile start after the COMMIT that
+follows them.
+
+8 Register port protocol
+========================
+
+The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` and holds them until the rising edge of ``clk_cfg`` at which
+``cfg_ack`` is high. ``cfg_ack`` is high for exactly one cycle a request,
+and ``cfg_rdata`` is valid in that cycle for a read (zero otherwise). A
+``cfg_req`` that is high in the cycle after the acknowledge is a new
+request. ``cfg_ack`` comes one cycle after the request is seen at the
+earliest. ``cfg_req`` must be low while ``rst_cfg_n`` is asserted, and a
+request seen in the first cycle after release is served as a new one.
+
+9 Pipeline
+==========
+
+A profile's last sample moves through the stages below, counted in
+``clk_core`` cycles after its bank grant.
+
+======  =====================================================================
+Cycle   Stage
+======  =====================================================================
+0       grant in the arbiter loop, winner address registered
+1       SRAM captures that address at the end of the cycle
+2       read data, half select, read-data register
+3       crossbar into the lane's pixel register
+4-6     bilinear interpolation
+7       lane output FIFO write, profile complete
+8       profile registered at the entry of the fit
+9       central differences, magnitudes and weights
+10-12   peak search
+13      parabola numerator and denominator
+14-18   divide, one quotient bit a stage
+19      offset, rounding and tolerance compare
+20      record written into the result FIFO
+21      record valid on ``res_tdata`` with an empty FIFO
+======  =====================================================================
+
+The planned latency is 21 cycles against the limit of 26.
+
+10 Units
+========
+
+The top instantiates the units below. Signals between units are listed so
+that each unit can be built and tested alone. Widths use L for ``LANES``.
+
+10.1 Samples and lanes
+----------------------
+
+Samples are dealt to the lanes in rounds. A round gives every lane one
+item, either a sample or a null, and moves only when every lane can accept
+an item. Samples follow one another across lanes and sites in one
+continuous sequence (lane 0 first), so a ``LANES`` value that does not
+divide 16 loses no issue slot. Only the last round of a list is padded
+with nulls, because one half is read at a time.
+
+Each lane queues its items, decodes the next one a cycle ahead into bank
+mask, per-bank address, byte and weight, and requests its 2 x 2
+neighbourhood. The arbiter grants a lane only when every bank it needs
+carries its address in that cycle. For each bank the winner is the lowest
+numbered requesting lane, and every lane that needs the same word of that
+bank shares the read. The lowest requesting lane always wins all of its
+banks, so every lane progresses. A lane requests only while its output
+FIFO has room for every item in flight. Nulls pass without a request.
+
+The fit takes a round from the lane outputs when every lane has one, and
+appends its samples, lane order, nulls skipped, to the profile being
+assembled. A site information FIFO in the site generator carries each
+issued site's fields (edge_id, site, tol_class, tolerance limit, minimum
+gradient, dir, clipped, empty, last) to the fit in issue order. An empty
+site takes no samples.
+
+10.2 Unit signals
+-----------------
+
+``epc_site_generator`` (clk_core):
+
+=====================  =====  ===============================================
+Signal                 Dir    Meaning
+=====================  =====  ===============================================
+desc_valid, desc_data  in     head of the edge queue, [63:0], bit 62 = last
+desc_pop               out    takes the head
+half_ready             in     a half is ready
+activate               out    pulse: make the oldest ready half active
+release                out    pulse: free the active half
+tile_start             out    pulse with activate, loads the shadows
+tile_done              out    pulse with release, steps TILES
+cfg_pitch              in     [11:0] shadow PITCH
+cfg_min_grad           in     [15:0] shadow MIN_GRAD
+cfg_tol                in     [16][9:0] shadow TOL0 to TOL15
+credit_return          in     pulse: a record left the result FIFO
+deal_valid             out    a round is offered
+deal_ready             in     every lane can take an item
+deal_sample            out    [L] item is a sample, not a null
+deal_x, deal_y         out    [L][13:0] site position, signed sixteenths
+deal_dir               out    [L][2:0]
+deal_k                 out    [L][3:0] sample index
+lane_idle              in     [L] lane holds no item and no request
+site_valid             out    site FIFO head valid
+site_info              out    site FIFO head (fields of 10.1)
+site_pop               in     fit takes the head
+busy                   out    a list is active
+=====================  =====  ===============================================
+
+``epc_sample_lane`` (one per lane): takes deal items (``item_valid`` with
+the deal fields, ``item_ready`` out), drives ``req``, ``req_banks`` [7:0]
+and ``req_addr`` [8][7:0] to the arbiter and takes ``grant``; drives the
+crossbar selects ``sel_bank`` [4][2:0] and ``sel_byte`` [4][2:0] for cycle
+3 and takes the four pixels ``pix`` [4][7:0] back into its pixel register;
+offers ``out_valid``, ``out_null`` and ``out_sample`` [15:0] and takes
+``out_pop``; reports ``idle``.
+
+``epc_bank_arbiter``: takes the requests of all lanes, gives ``grant`` [L]
+in the same cycle, and registers ``rd_en`` [8] and ``rd_addr`` [8][7:0],
+which drive the SRAMs of the active half directly. ``stalls`` [3:0] counts
+the requesting lanes not granted in a cycle.
+
+``epc_read_crossbar``: takes ``rd_a`` and ``rd_b`` [8][63:0] from the two
+halves and ``active_half``, registers the active half's words (cycle 2)
+and selects each lane's four pixels by ``sel_bank`` and ``sel_byte``
+(cycle 3).
+
+``epc_tile_loader``: the pixel stream slave, the half states, and the
+write port ``wr_en``, ``wr_half``, ``wr_bank`` [2:0], ``wr_addr`` [7:0],
+``wr_data`` [63:0]; gives ``half_ready``, ``active_half``,
+``half_state_a``, ``half_state_b`` [1:0] and ``frame_error``.
+
+``epc_edge_queue``: the edge stream slave, its two SRAMs, and the
+``desc_*`` head.
+
+``epc_edge_fit``: takes lane outputs and the site FIFO head, gives
+``rec_valid``, ``rec_data`` [63:0] and ``rec_last``.
+
+``epc_result_packer``: takes records into the 16-entry FIFO, drives the
+result stream, and pulses ``credit_return`` and ``rec_inc``.
+
+``epc_regs`` and ``epc_cfg_bridge``: the register port, the register file
+and the two crossings of section 6; the core side gives the shadows and
+takes ``tile_start``, ``tile_done``, ``rec_inc``, ``stalls``, ``busy``,
+``frame_error`` and the half states.
+
+``epc_pass_through``: two register stages of 288 bits on ``clk_core``.
+
+Wrappers: ``epc_sram_256x64`` (clock gate and macro), ``epc_clock_gate``
+(the kit's ICG cell, test enable on ``scan_en``), ``epc_sync`` (two-flop
+synchronizer) and ``epc_reset_sync``.
