@@ -1,0 +1,44 @@
+{
+  "top": "epc_engine",
+  "files": [
+    "rtl/epc_pkg.sv",
+    "rtl/epc_sync.sv",
+    "rtl/epc_reset_sync.sv",
+    "rtl/epc_clock_gate.sv",
+    "rtl/epc_sram_256x64.sv",
+    "rtl/epc_tile_loader.sv",
+    "rtl/epc_edge_queue.sv",
+    "rtl/epc_site_generator.sv",
+    "rtl/epc_sample_lane.sv",
+    "rtl/epc_bank_arbiter.sv",
+    "rtl/epc_read_crossbar.sv",
+    "rtl/epc_edge_fit.sv",
+    "rtl/epc_result_packer.sv",
+    "rtl/epc_regs.sv",
+    "rtl/epc_cfg_bridge.sv",
+    "rtl/epc_pass_through.sv",
+    "rtl/epc_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
+    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "epc_tb",
+    "files": ["tb/epc_model_pkg.sv", "tb/epc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/epc_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/epc_engine_func.sdc"]},
+  "goal": {"figure": "bench_sustained_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
