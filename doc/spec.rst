@@ -151,11 +151,16 @@ beat other than 2047, or a beat 2047 without it, sets the sticky
 4.2 Edge queue
 --------------
 
-``edge_tready`` is high while the queue holds fewer than 512 descriptors
-and the core is out of reset, except in a cycle in which the queue reads
-the SRAM that the next write would use. The read goes first, and
-``edge_tready`` is low for that cycle. A four-entry prefetch buffer feeds
-the site generator.
+The queue holds 512 descriptors in its ring and four more in a prefetch
+buffer that feeds the site generator, 516 in all. ``edge_tready`` is high
+while the ring has room and the core is out of reset, except in a cycle
+that would make the next write meet a read in one SRAM. The read goes
+first, and ``edge_tready`` is low for that one cycle, so apart from a full
+queue it is never low two cycles in a row. Descriptors are numbered from 0
+after reset in the order accepted. When a read of descriptor j starts in
+cycle c, ``edge_tready`` is low in cycle c + 1 if the next descriptor to be
+accepted has the parity of j. An accepted descriptor reaches the site
+generator five cycles later at the earliest.
 
 4.3 Edge walk
 -------------
@@ -302,7 +307,11 @@ its list after a core reset, because the engine cannot tell where an
 interrupted tile or list would continue.
 
 A register reset alone returns the registers to their defaults and raises
-an update, so the core takes the defaults at its next tile start.
+an update once the previous transfer has been acknowledged, so the core
+takes the defaults at its next tile start. The crossings assume that
+``clk_core`` runs at least three times as fast as ``clk_cfg`` (it runs 5.6
+times as fast), so that every copy of held data falls well away from a
+change of that data.
 
 The pass-through has no handshake and no reset.
 
