@@ -1,0 +1,56 @@
+# ============================================================================
+# epc_engine_func.sdc: functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk_core -period 714  [get_ports clk_core]
+create_clock -name clk_cfg  -period 4000 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift and the reset synchronizer bypass are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] epc_engine_ports.sdc]
+
+# The scan ports carry no data in functional operation. A zero budget keeps
+# the paths from the last flops of the chains short; shift mode times them.
+set_input_delay  {*}$core_edge 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Each reset asserts asynchronously and releases through its own two-flop
+# synchronizer, so only its spread across the domain is bounded, to one period.
+set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
+# Hold is not checked on an asynchronous reset input.
+set_false_path -hold -from [get_ports rst_core_n]
+# The register reset is bounded to one clk_cfg period for the same reason.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+# Hold is not checked on an asynchronous reset input.
+set_false_path -hold -from [get_ports rst_cfg_n]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Every crossing is a toggle through a two-flop synchronizer, with its data held
+# until the acknowledge returns. The bound of one clk_core period keeps data
+# and toggle within the synchronizer's settling time.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Launch and capture clocks are unrelated, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# The status copy and its toggle take the same bound towards the register side.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# Launch and capture clocks are unrelated, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
