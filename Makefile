@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile: epc_engine implementation flow
+# ============================================================================
+
+DESIGN_TOP := epc_engine
+BUILD      := build/epc_engine
+SCRATCH    := build/flow
+THREADS    ?= 8
+CPUS       ?= 7-14
+
+export DESIGN_TOP THREADS
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(BUILD)/reports
+
+include tools/tools.mk
+export FLOW_HOOKS
+
+# Pictures and checks read DEF in OpenROAD itself.
+VIEW_CMD := openroad -no_init -exit
+export QT_QPA_PLATFORM := offscreen
+
+RUN := taskset -c $(CPUS)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+DESIGN_JSON ?= design.json
+DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
+RTL_FILES   ?= $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
+RTL_INCLUDE ?= $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
+FUNC_SDC    := constraints/epc_engine_func.sdc
+SHIFT_SDC   := constraints/epc_engine_shift.sdc
+PORTS_SDC   := constraints/epc_engine_ports.sdc
+export RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first: the first library gives the time unit, and LVT is the main flavour.
+VT_FLAVOURS := LVT SLVT RVT
+LIB_GROUPS  := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+               OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib \
+               SIMPLE_%_SS_nldm_211120.lib.gz
+export LIB_SLOW := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+export LIB_MACROS := $(LIB_DIR)/fakeram_256x64.lib
+
+export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+export DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7*
+export CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+export SYNTH_EFFORT    ?= medium
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes. Each stage keeps
+# a checksum list, which is rewritten only when it differs.
+FLOW_COMMON     := Makefile tools/tools.mk flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(PORTS_SDC)
+SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC) Makefile tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
+                   flow/epc_engine.pins flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
+PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/slices.tcl \
+                   flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
+
+define checksum
+	@mkdir -p $(dir $@)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: all synth floorplan place early check-floorplan picture clean FORCE
+
+all: place
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.def
+place:     $(BUILD)/3_place.def $(BUILD)/reports/3_place_check.txt
+
+$(BUILD)/1_synth.sum: FORCE
+	$(call checksum,$(SYNTH_INPUTS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	SYNTH_NETLIST=$@ SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(BUILD)/reports/synth \
+	  $(RUN) $(SYNTH_CMD) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	@grep -h "^cells\|^logic\|^registers\|^area" $(BUILD)/reports/synth/counts.rpt
+
+$(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
+	$(call checksum,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/2_floorplan.sum
+	SYNTH_NETLIST=$(BUILD)/1_synth.v $(RUN) $(PNR_CMD) flow/floorplan.tcl \
+	  > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+$(BUILD)/3_place.sum: $(BUILD)/2_floorplan.odb FORCE
+	$(call checksum,$(PLACE_INPUTS))
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.sum
+	$(RUN) $(PNR_CMD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+	@cat $(BUILD)/reports/3_place_summary.txt
+
+$(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.def scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
+	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
+	@mv $@.log $@
+
+check-floorplan: $(BUILD)/reports/3_place_check.txt
+	@tail -3 $<
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/epc_engine.toml --early $<
+
+picture: doc/epc_engine_placed.png
+
+# The picture is drawn large, so that single cells show, and then reduced.
+doc/epc_engine_placed.png: $(BUILD)/3_place.def flow/picture.tcl
+	PICTURE=$(BUILD)/reports/3_place_full.png PICTURE_DEF=$< $(VIEW_CMD) flow/picture.tcl \
+	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
+	convert $(BUILD)/reports/3_place_full.png -resize 800x $@
+
+clean:
+	rm -rf $(BUILD) $(SCRATCH)
+
+FORCE:

@@ -1,0 +1,51 @@
+# ============================================================================
+# config.tcl: block settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core size stays empty until the outline is frozen at RTL freeze; until
+# then it follows from the netlist and the starting utilization.
+set ::fp(utilization)     0.56
+set ::fp(core_size)       {}
+set ::fp(aspect)          1.5
+set ::fp(margin_y)        1.08
+set ::fp(margin_x)        1.62
+set ::fp(site)            asap7sc7p5t
+set ::fp(west_strip)      32.0
+set ::fp(edge_strip)      6.0
+set ::fp(pair_channel)    10.0
+set ::fp(queue_gap)       4.32
+set ::fp(arbiter_cluster) 33.0
+set ::fp(macro_halo)      {1.08 0.54}
+set ::fp(tap_distance)    25
+set ::fp(tap_short_row)   14.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set ::pins(order_file)    flow/epc_engine.pins
+set ::pins(side_layers)   {west M4 east M4 north M5 south M5}
+set ::pins(pitch)         {M4 0.048 M5 0.048}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set ::route(signal)       M2-M7
+set ::route(clock)        M4-M7
+set ::route(top_signal)   M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::scan(chains)        32
+set ::scan(max_length)    500
+set ::scan(enable)        scan_en
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set ::place(density)      0.62
+set ::place(slice_pitch)  2.7
+set ::place(slice_rows)   32

@@ -1,0 +1,180 @@
+# ============================================================================
+# scan.tcl: scan flop swap and chain stitching by location
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+# The clock port that reaches a clock pin, traced back through buffers,
+# inverters and clock gates.
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+# Every plain flop becomes the scan flop of the same drive and flavour. The
+# reset synchronizers are built from flops with an asynchronous reset, which
+# have no scan twin, so they stay out of the chains.
+proc scan_swap_flops {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [[$block findBTerm $::scan(enable)] getNet]
+  set swapped 0
+  set kept [dict create]
+
+  foreach inst [lsort [$block getInsts]] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+      set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+      if {$scan_master eq "NULL"} { error "scan: $master of [$inst getName] has no scan twin" }
+
+      # The scan flop has two pins more, so it replaces the flop by name.
+      set name [$inst getName]
+      set nets [lmap pin {CLK D QN} {[$inst findITerm $pin] getNet}]
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block $scan_master $name]
+      foreach pin {CLK D QN} net $nets {
+        if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+      }
+      [$inst findITerm SE] connect $enable
+      incr swapped
+    } elseif {[string match ICG* $master]} {
+      # Inferred clock gates come with their test enable tied low.
+      set test [$inst findITerm SE]
+      if {[$test getNet] ne $enable} {
+        $test disconnect
+        $test connect $enable
+      }
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      dict incr kept $master
+    }
+  }
+  puts "scan: $swapped flops swapped; not swapped: $kept"
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A synchronizer's first stage takes its data straight from a register of
+# the other clock domain.
+proc scan_first_stage {inst domains} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} { return 1 }
+  }
+  return 0
+}
+
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict set domains $inst [scan_clock_port [$inst findITerm CLK]]
+  }
+
+  # Chains of the register clock first, the rest of the ports for the core.
+  set core_flops [dict keys [dict filter $domains value clk_core]]
+  set cfg_flops  [dict keys [dict filter $domains value clk_cfg]]
+  set other [expr {[dict size $domains] - [llength $core_flops] - [llength $cfg_flops]}]
+  if {$other} { error "scan: $other scan flops reach neither clock port" }
+  set cfg_chains  [expr {max(1, int(ceil([llength $cfg_flops] / double($::scan(max_length)))))}]
+  set core_chains [expr {$::scan(chains) - $cfg_chains}]
+  if {[llength $core_flops] > $core_chains * $::scan(max_length)} {
+    error "scan: [llength $core_flops] core flops exceed $core_chains chains of $::scan(max_length)"
+  }
+
+  # Each clock's flops are cut into stripes by y. A chain runs west along
+  # the upper half of its stripe and back east along the lower half, so both
+  # ends lie near the scan ports on the east edge.
+  set chains {}
+  foreach {flops count} [list $core_flops $core_chains $cfg_flops $cfg_chains] {
+    set by_y [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[scan_centre $inst]}]]
+    set total [llength $by_y]
+    for {set index 0} {$index < $count} {incr index} {
+      set stripe [lrange $by_y [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+      set half [expr {[llength $stripe] / 2}]
+      set out  [lsort -integer -decreasing -index 1 [lmap item [lrange $stripe $half end] {list [lindex $item 0] [lindex $item 1]}]]
+      set back [lsort -integer -index 1 [lmap item [lrange $stripe 0 [expr {$half - 1}]] {list [lindex $item 0] [lindex $item 1]}]]
+      set order [lmap item [concat $out $back] {lindex $item 0}]
+
+      # Never end a chain on a synchronizer's first stage.
+      set last [expr {[llength $order] - 1}]
+      for {set pick $last} {$pick >= 0 && [scan_first_stage [lindex $order $pick] $domains]} {incr pick -1} {}
+      if {$pick < 0} { error "scan: a chain holds only synchronizer first stages" }
+      if {$pick != $last} {
+        set moved [lindex $order $pick]
+        set order [concat [lreplace $order $pick $pick] [list $moved]]
+      }
+      set centre [expr {[lindex $stripe $half 2]}]
+      lappend chains [list $centre $order]
+    }
+  }
+
+  # Chains and port pairs are matched from south to north.
+  set ports {}
+  for {set index 0} {$index < $::scan(chains)} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set box [$bterm getBBox]
+    lappend ports [list $index [$box yMin]]
+  }
+  set ports  [lsort -integer -index 1 $ports]
+  set chains [lsort -integer -index 0 $chains]
+
+  set report [open $::reports/scan_chains.txt w]
+  foreach port $ports chain $chains {
+    set index [lindex $port 0]
+    set order [lindex $chain 1]
+    set scan_in  [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set net [$scan_in getNet]
+    foreach inst $order {
+      set data_in [$inst findITerm SI]
+      $data_in disconnect
+      $data_in connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${index}_[llength $order]_[$inst getId]"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # The RTL ties each scan output low; the chain's last flop drives it now.
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+      foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $tie_net
+    }
+    puts $report [format "chain %2d  %-6s %4d flops  first %s  last %s" $index \
+      [dict get $domains [lindex $order 0]] [llength $order] \
+      [[lindex $order 0] getName] [[lindex $order end] getName]]
+  }
+  close $report
+  puts "scan: [llength $chains] chains stitched, [llength $cfg_flops] clk_cfg flops on $cfg_chains"
+}

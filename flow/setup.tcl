@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl: libraries, settings and stage helpers
+# ============================================================================
+
+source flow/config.tcl
+
+set ::platform $::env(PLATFORM_DIR)
+set ::results  $::env(RESULTS_DIR)
+set ::reports  $::env(REPORTS_DIR)
+file mkdir $::results $::reports
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_SLOW) $::env(LIB_MACROS)] {
+  read_liberty $lib
+}
+
+# DFFHQx4 has no scan twin, so neither repair nor the tree may bring it back.
+set_dont_use [concat $::env(DONT_USE) DFFHQx4* DFFLQx4*]
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+proc load_stage {name} {
+  read_db $::results/$name.odb
+  read_sdc $::env(FUNC_SDC)
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::route(signal) -clock $::route(clock)
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+  write_verilog $::results/$name.v
+}
+
+# Hooks hold commands of the place-and-route tool that OpenROAD lacks.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
