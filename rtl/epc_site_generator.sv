@@ -50,7 +50,7 @@ module epc_site_generator
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int          SITE_DEPTH  = 16;
+  localparam int          SITE_STORE  = 15;
   localparam int          DEAL_DEPTH  = 4;
   localparam logic [4:0]  CREDITS     = 5'd16;
 
@@ -323,10 +323,20 @@ module epc_site_generator
   // ---------------------------------------------------------------------------
   // Site information FIFO
   // ---------------------------------------------------------------------------
+  // The head is a register, so the fit decodes it straight from flops. With
+  // fifteen entries behind it the FIFO holds one site per credit.
   site_info_t  site_entry;
-  site_info_t  site_memory [SITE_DEPTH];
-  logic [4:0]  site_write_q;
-  logic [4:0]  site_read_q;
+  site_info_t  site_memory [SITE_STORE];
+  site_info_t  site_head_q;
+  logic        site_head_valid_q;
+  logic [3:0]  site_write_q;
+  logic [3:0]  site_read_q;
+  logic [3:0]  site_stored_q;
+  logic        head_load;
+  logic        head_fetch;
+  logic        head_bypass;
+  logic        site_store;
+  site_info_t  site_stored;
 
   always_comb begin
     site_entry         = '0;
@@ -343,9 +353,14 @@ module epc_site_generator
     end
   end
 
-  for (genvar entry = 0; entry < SITE_DEPTH; entry++) begin : g_site_entry
+  assign head_load   = !site_head_valid_q || site_pop;
+  assign head_fetch  = head_load && site_stored_q != '0;
+  assign head_bypass = head_load && site_stored_q == '0;
+  assign site_store  = issue && !head_bypass;
+
+  for (genvar entry = 0; entry < SITE_STORE; entry++) begin : g_site_entry
     always_ff @(posedge clk) begin
-      if (issue && site_write_q[3:0] == 4'(entry)) begin
+      if (site_store && site_write_q == 4'(entry)) begin
         site_memory[entry] <= site_entry;
       end
     end
@@ -354,21 +369,52 @@ module epc_site_generator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       site_write_q <= '0;
-    end else if (issue) begin
-      site_write_q <= site_write_q + 5'd1;
+    end else if (site_store) begin
+      site_write_q <= (site_write_q == 4'(SITE_STORE - 1)) ? 4'd0 : site_write_q + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       site_read_q <= '0;
-    end else if (site_pop) begin
-      site_read_q <= site_read_q + 5'd1;
+    end else if (head_fetch) begin
+      site_read_q <= (site_read_q == 4'(SITE_STORE - 1)) ? 4'd0 : site_read_q + 4'd1;
     end
   end
 
-  assign site_valid = site_write_q != site_read_q;
-  assign site_info  = site_memory[site_read_q[3:0]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      site_stored_q <= '0;
+    end else if (site_store != head_fetch) begin
+      site_stored_q <= site_store ? site_stored_q + 4'd1 : site_stored_q - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      site_head_valid_q <= 1'b0;
+    end else if (head_load) begin
+      site_head_valid_q <= head_fetch || issue;
+    end
+  end
+
+  always_comb begin
+    site_stored = '0;
+    for (int entry = 0; entry < SITE_STORE; entry++) begin
+      if (site_read_q == 4'(entry)) begin
+        site_stored = site_memory[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load && (head_fetch || issue)) begin
+      site_head_q <= head_fetch ? site_stored : site_entry;
+    end
+  end
+
+  assign site_valid = site_head_valid_q;
+  assign site_info  = site_head_q;
 
   // ---------------------------------------------------------------------------
   // Deal FIFO
@@ -490,7 +536,7 @@ module epc_site_generator
   // Assertions
   // ---------------------------------------------------------------------------
   a_site_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    issue |-> site_write_q - site_read_q != 5'(SITE_DEPTH));
+    site_store |-> site_stored_q != 4'(SITE_STORE));
 
   a_site_underflow: assert property (@(posedge clk) disable iff (!rst_n)
     site_pop |-> site_valid);
