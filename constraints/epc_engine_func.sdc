@@ -23,10 +23,13 @@ set_case_analysis 0 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] epc_engine_ports.sdc]
 
-# The scan ports carry no data in functional operation. A zero budget keeps
-# the paths from the last flops of the chains short; shift mode times them.
-set_input_delay  {*}$core_edge 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+# The scan ports carry no data in functional operation. They take the budget
+# of the west streams, which keeps the last flops of the chains near their
+# ports; shift mode times them in earnest.
+set_input_delay  {*}$core_edge -min 0   [get_ports scan_in*]
+set_input_delay  {*}$core_edge -max 290 [get_ports scan_in*]
+set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 290 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Resets
