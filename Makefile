@@ -45,6 +45,7 @@ LIB_GROUPS  := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
                OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib \
                SIMPLE_%_SS_nldm_211120.lib.gz
 export LIB_SLOW := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+export LIB_FAST := $(subst _SS_,_FF_,$(LIB_SLOW))
 export LIB_MACROS := $(LIB_DIR)/fakeram_256x64.lib
 
 export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -58,34 +59,42 @@ export SYNTH_EFFORT    ?= medium
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-# A stage is redone when the content of its inputs changes. Each stage keeps
-# a checksum list, which is rewritten only when it differs.
-FLOW_COMMON     := Makefile tools/tools.mk flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(PORTS_SDC)
-SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC) Makefile tools/tools.mk
+# A stage is redone when the content of its inputs changes: its files and
+# the settings below. Each stage keeps a checksum list, which is rewritten
+# only when it differs, so an unchanged stage is skipped whatever the dates.
+KIT_SETTINGS     = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACROS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(DONT_USE)
+SYNTH_SETTINGS   = $(SYNTH_CMD) $(KIT_SETTINGS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(DESIGN_TOP)
+PNR_SETTINGS     = $(PNR_CMD) $(KIT_SETTINGS) $(DESIGN_TOP)
+FLOW_COMMON     := flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(PORTS_SDC)
+SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
                    flow/epc_engine.pins flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/slices.tcl \
                    flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
+CTS_INPUTS       = $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
+ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 
 define checksum
 	@mkdir -p $(dir $@)
-	@md5sum $(1) > $@.new
+	@{ md5sum $(1); echo '$(2)' | md5sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route early check-floorplan picture clean FORCE
 
 all: place
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
 place:     $(BUILD)/3_place.def $(BUILD)/reports/3_place_check.txt
+cts:       $(BUILD)/4_cts.def
+route:     $(BUILD)/5_route.def
 
 $(BUILD)/1_synth.sum: FORCE
-	$(call checksum,$(SYNTH_INPUTS))
+	$(call checksum,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
@@ -94,20 +103,35 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@grep -h "^cells\|^logic\|^registers\|^area" $(BUILD)/reports/synth/counts.rpt
 
 $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
-	$(call checksum,$(FLOORPLAN_INPUTS))
+	$(call checksum,$(FLOORPLAN_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/2_floorplan.sum
 	SYNTH_NETLIST=$(BUILD)/1_synth.v $(RUN) $(PNR_CMD) flow/floorplan.tcl \
 	  > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
 
 $(BUILD)/3_place.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call checksum,$(PLACE_INPUTS))
+	$(call checksum,$(PLACE_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.sum
 	$(RUN) $(PNR_CMD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
 	@cat $(BUILD)/reports/3_place_summary.txt
 
-$(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.def scripts/check_floorplan.tcl
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb FORCE
+	$(call checksum,$(CTS_INPUTS),$(PNR_SETTINGS))
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.sum
+	$(RUN) $(PNR_CMD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	@cat $(BUILD)/reports/4_cts_summary.txt
+
+$(BUILD)/5_route.sum: $(BUILD)/4_cts.odb FORCE
+	$(call checksum,$(ROUTE_INPUTS),$(PNR_SETTINGS))
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_route.sum
+	$(RUN) $(PNR_CMD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+	@cat $(BUILD)/reports/5_route_summary.txt
+
+$(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.def scripts/check_floorplan.tcl flow/config.tcl \
+                                    flow/epc_engine.pins signoff/epc_engine.toml
 	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
 	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
 	@mv $@.log $@
@@ -116,7 +140,7 @@ check-floorplan: $(BUILD)/reports/3_place_check.txt
 	@tail -3 $<
 
 early: $(BUILD)/3_place.def
-	signoff run signoff/epc_engine.toml --early $<
+	$(RUN) signoff run signoff/epc_engine.toml --early $<
 
 picture: doc/epc_engine_placed.png
 

@@ -5,6 +5,7 @@
 source flow/config.tcl
 
 set ::platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
 set ::results  $::env(RESULTS_DIR)
 set ::reports  $::env(REPORTS_DIR)
 file mkdir $::results $::reports
@@ -15,8 +16,18 @@ file mkdir $::results $::reports
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_SLOW) $::env(LIB_MACROS)] {
-  read_liberty $lib
+# The slow corner alone until the clock tree; a stage that repairs hold sets
+# flow_corners to {slow fast} before it sources this file. The SRAM has a
+# typical view only, which stands in at both corners.
+if {![info exists ::flow_corners]} { set ::flow_corners {slow} }
+if {[llength $::flow_corners] > 1} {
+  define_corners {*}$::flow_corners
+}
+foreach corner $::flow_corners {
+  set corner_option [expr {[llength $::flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib [concat $::env(LIB_[string toupper $corner]) $::env(LIB_MACROS)] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # DFFHQx4 has no scan twin, so neither repair nor the tree may bring it back.

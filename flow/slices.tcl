@@ -15,14 +15,19 @@ set site_width 0.054
 set lane_pattern {^g_lane\[(\d+)\]\.u_lane\.(head_\w+_q|pix_q|interp_\w+_q|out_fifo_q)\[(\d+)\]}
 set read_pattern {^u_read_crossbar\.rdata_q\[(\d+)\]}
 
+set pass_pattern {^u_pass_through\.stage([12])_q\[(\d+)\]}
+
 set lanes [dict create]
 set read_data [dict create]
+set pass_stages [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp $lane_pattern $name -> lane vector bit]} {
     dict set lanes $lane $vector $bit $inst
   } elseif {[regexp $read_pattern $name -> index]} {
     dict set read_data [expr {$index / 64}] [expr {$index % 64}] $inst
+  } elseif {[regexp $pass_pattern $name -> stage bit]} {
+    dict set pass_stages $stage $bit $inst
   }
 }
 if {![dict size $lanes]} { error "slices: no lane registers found" }
@@ -140,5 +145,24 @@ dict for {lane vectors} $lanes {
     incr column
   }
 }
+# ----------------------------------------------------------------------------
+# Pass-through stages
+# ----------------------------------------------------------------------------
+# The first stage lies in the south strip above pt_in and the second in the
+# north strip below pt_out, in columns of 16 bits from the first pin east.
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set pass_rows 16
+dict for {stage bits} $pass_stages {
+  set port [expr {$stage == 1 ? "pt_in" : "pt_out"}]
+  set box [[lindex [[$block findBTerm "$port\[0\]"] getBPins] 0] getBBox]
+  set first_x [expr {[$box xMin] / double($dbu)}]
+  dict for {bit inst} $bits {
+    set x [expr {$first_x + ($bit / $pass_rows) * $::place(slice_pitch)}]
+    set row [expr {$bit % $pass_rows + 1}]
+    set y [expr {$stage == 1 ? $core_y0 + $row * $::row_height : $core_y1 - ($row + 1) * $::row_height}]
+    slice_place $inst $x $y
+  }
+}
+
 close $slice_sites
-puts "slices: [dict size $lanes] lanes and [dict size $read_data] read-data banks placed"
+puts "slices: [dict size $lanes] lanes, [dict size $read_data] read-data banks and [dict size $pass_stages] pass-through stages placed"

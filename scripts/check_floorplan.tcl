@@ -296,6 +296,46 @@ for {set bit 0} {$bit < 288} {incr bit} {
 if {!$offsets} { pass "pt_in and pt_out at the same x, bit for bit" }
 
 # ----------------------------------------------------------------------------
+# Bump map
+# ----------------------------------------------------------------------------
+# Sign-off feeds the grid at the points that the floorplan wrote for this
+# outline; the configuration must hold exactly those.
+proc source_points {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set points [dict create]
+  set net ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*sources\.(\w+)\s*=} $line -> net]} continue
+    if {[regexp {^\s*\]} $line]} { set net "" }
+    if {$net ne "" && [regexp {\["M9",\s*([\d.]+),\s*([\d.]+)\]} $line -> x y]} {
+      dict lappend points $net [list $x $y]
+    }
+  }
+  dict map {net list} $points { lsort $list }
+}
+set bump_file [file join [file dirname $def] bump_sources.toml]
+set config signoff/epc_engine.toml
+if {![file readable $bump_file] || ![file readable $config]} {
+  fail "cannot read $bump_file or $config"
+} else {
+  set flow_points [source_points $bump_file]
+  set config_points [source_points $config]
+  set stale 0
+  foreach net {VDD VSS} {
+    if {![dict exists $flow_points $net] || ![llength [dict get $flow_points $net]]} {
+      fail "the floorplan wrote no bump points for $net"
+      incr stale
+    } elseif {![dict exists $config_points $net] || [dict get $config_points $net] ne [dict get $flow_points $net]} {
+      fail "the sources of $net in $config differ from the bump map in $bump_file"
+      incr stale
+    }
+  }
+  if {!$stale} { pass "bump map in $config matches the floorplan ([llength [dict get $flow_points VDD]] VDD and [llength [dict get $flow_points VSS]] VSS points)" }
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set tech [[ord::get_db] getTech]
