@@ -1,0 +1,195 @@
+# ============================================================================
+# epc_engine.toml: sign-off configuration of the engine
+# ============================================================================
+
+include = "signoff/epc_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/epc_engine/1_synth.v"
+def   = "build/epc_engine/5_route.def"
+gds   = "build/epc_engine/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/epc_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/epc_engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Neighbours drive every input from a BUFx4 and load every output with 4 fF.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The scan ports carry no data in functional operation and take the budget
+# of the west streams.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+# Shift mode keeps at least the functional budgets at every port.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in test mode the reset ports bypass the synchronizers and drive each domain directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.request_q", "u_cfg_bridge.core_acknowledge_q",
+          "u_cfg_bridge.publish_q", "u_cfg_bridge.status_acknowledge_q"]
+reason = "update and status toggles of the register bridge, each through an epc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.transfer_q"]
+reason = "the transfer image stays still until the core acknowledges the update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.publish_flags_q", "u_cfg_bridge.publish_records_q",
+          "u_cfg_bridge.publish_tiles_q", "u_cfg_bridge.publish_stalls_q"]
+reason = "the status copy stays still until the register side acknowledges the publish toggle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points under the bumps of each rail (50 um apart, VSS in the middle of
+# the VDD squares), as the floorplan writes them for this outline.
+[power]
+sources.VDD = [
+  ["M9", 8.620, 12.230],
+  ["M9", 8.620, 18.230],
+  ["M9", 8.620, 24.230],
+  ["M9", 58.620, 12.230],
+  ["M9", 58.620, 18.230],
+  ["M9", 58.620, 24.230],
+  ["M9", 108.620, 12.230],
+  ["M9", 108.620, 18.230],
+  ["M9", 108.620, 24.230],
+  ["M9", 158.620, 12.230],
+  ["M9", 158.620, 18.230],
+  ["M9", 158.620, 24.230],
+  ["M9", 208.620, 12.230],
+  ["M9", 208.620, 18.230],
+  ["M9", 208.620, 24.230],
+  ["M9", 8.620, 62.230],
+  ["M9", 8.620, 68.230],
+  ["M9", 8.620, 74.230],
+  ["M9", 58.620, 62.230],
+  ["M9", 58.620, 68.230],
+  ["M9", 58.620, 74.230],
+  ["M9", 108.620, 62.230],
+  ["M9", 108.620, 68.230],
+  ["M9", 108.620, 74.230],
+  ["M9", 158.620, 62.230],
+  ["M9", 158.620, 68.230],
+  ["M9", 158.620, 74.230],
+  ["M9", 208.620, 62.230],
+  ["M9", 208.620, 68.230],
+  ["M9", 208.620, 74.230],
+  ["M9", 8.620, 112.230],
+  ["M9", 8.620, 118.230],
+  ["M9", 8.620, 124.230],
+  ["M9", 58.620, 112.230],
+  ["M9", 58.620, 118.230],
+  ["M9", 58.620, 124.230],
+  ["M9", 108.620, 112.230],
+  ["M9", 108.620, 118.230],
+  ["M9", 108.620, 124.230],
+  ["M9", 158.620, 112.230],
+  ["M9", 158.620, 118.230],
+  ["M9", 158.620, 124.230],
+  ["M9", 208.620, 112.230],
+  ["M9", 208.620, 118.230],
+  ["M9", 208.620, 124.230]
+]
+sources.VSS = [
+  ["M9", 33.620, 37.230],
+  ["M9", 33.620, 43.230],
+  ["M9", 33.620, 49.230],
+  ["M9", 83.620, 37.230],
+  ["M9", 83.620, 43.230],
+  ["M9", 83.620, 49.230],
+  ["M9", 133.620, 37.230],
+  ["M9", 133.620, 43.230],
+  ["M9", 133.620, 49.230],
+  ["M9", 183.620, 37.230],
+  ["M9", 183.620, 43.230],
+  ["M9", 183.620, 49.230],
+  ["M9", 233.620, 37.230],
+  ["M9", 233.620, 43.230],
+  ["M9", 233.620, 49.230],
+  ["M9", 33.620, 87.230],
+  ["M9", 33.620, 93.230],
+  ["M9", 33.620, 99.230],
+  ["M9", 83.620, 87.230],
+  ["M9", 83.620, 93.230],
+  ["M9", 83.620, 99.230],
+  ["M9", 133.620, 87.230],
+  ["M9", 133.620, 93.230],
+  ["M9", 133.620, 99.230],
+  ["M9", 183.620, 87.230],
+  ["M9", 183.620, 93.230],
+  ["M9", 183.620, 99.230],
+  ["M9", 233.620, 87.230],
+  ["M9", 233.620, 93.230],
+  ["M9", 233.620, 99.230],
+  ["M9", 33.620, 137.230],
+  ["M9", 33.620, 143.230],
+  ["M9", 33.620, 149.230],
+  ["M9", 83.620, 137.230],
+  ["M9", 83.620, 143.230],
+  ["M9", 83.620, 149.230],
+  ["M9", 133.620, 137.230],
+  ["M9", 133.620, 143.230],
+  ["M9", 133.620, 149.230],
+  ["M9", 183.620, 137.230],
+  ["M9", 183.620, 143.230],
+  ["M9", 183.620, 149.230],
+  ["M9", 233.620, 137.230],
+  ["M9", 233.620, 143.230],
+  ["M9", 233.620, 149.230]
+]
