@@ -91,7 +91,7 @@ synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
 place:     $(BUILD)/3_place.def $(BUILD)/reports/3_place_check.txt
 cts:       $(BUILD)/4_cts.def
-route:     $(BUILD)/5_route.def
+route:     $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt
 
 $(BUILD)/1_synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -130,8 +130,8 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_route.sum
 	$(RUN) $(PNR_CMD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
 
-$(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.def scripts/check_floorplan.tcl flow/config.tcl \
-                                    flow/epc_engine.pins signoff/epc_engine.toml
+$(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
+                              flow/epc_engine.pins signoff/epc_engine.toml
 	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
 	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
 	@mv $@.log $@
@@ -148,7 +148,7 @@ picture: doc/epc_engine_placed.png
 doc/epc_engine_placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE=$(BUILD)/reports/3_place_full.png PICTURE_DEF=$< $(VIEW_CMD) flow/picture.tcl \
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
-	convert $(BUILD)/reports/3_place_full.png -resize 800x $@
+	convert $(BUILD)/reports/3_place_full.png -resize 640x -colors 32 -strip $@
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)

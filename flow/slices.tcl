@@ -82,7 +82,7 @@ proc slice_place {inst x y} {
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
   dict lappend occupied $y_dbu [list $x_dbu [expr {$x_dbu + $width}]]
-  puts $::slice_sites [format "%s %.3f %.3f" [$inst getName] [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
+  puts $::slice_sites [list [$inst getName] [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
 }
 
 set slice_sites [open $::reports/slice_sites.txt w]

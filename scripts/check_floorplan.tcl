@@ -346,16 +346,25 @@ if {[[$tech findLayer $high] getRoutingLevel] > $top_signal} {
 } else {
   pass "signal routing $::route(signal), clocks $::route(clock)"
 }
+# Signal wires are read from the DEF's NETS section, which holds no supply.
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_signal} { lappend high_layers [$layer getName] }
+}
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} { incr high_wires; break }
+set channel [open $def]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS \d+} $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  foreach layer $high_layers {
+    if {[regexp "(ROUTED|NEW|FIXED|COVER) $layer " $line]} { incr high_wires; break }
   }
 }
+close $channel
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
@@ -503,6 +512,43 @@ set stray [llength [dict keys [dict filter $flops value 0]]]
 if {$stray} { fail "$stray scan flops are on no chain" }
 if {$chains == $::scan(chains) && !$stray && !$unscanned && ![dict exists $failure_kinds chains]} {
   pass "[dict size $flops] scan flops on $chains chains, longest $longest"
+}
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# Every register that the placement script put on a site still lies within
+# 1 um of it, in this design and after every later stage.
+set sites_file [file join [file dirname $def] reports slice_sites.txt]
+if {![file readable $sites_file]} {
+  fail "cannot read $sites_file"
+} else {
+  set channel [open $sites_file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set moved 0
+  set worst 0.0
+  foreach line $lines {
+    lassign $line name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "slice register $name is gone" slices
+      incr moved
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {hypot([um [$box xMin]] - $x, [um [$box yMin]] - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 1.0} {
+      fail [format "slice register %s lies %.2f um from its site" $name $distance] slices
+      incr moved
+    }
+  }
+  if {![llength $lines]} {
+    fail "no slice sites in $sites_file"
+  } elseif {!$moved} {
+    pass [format "%d slice registers within 1 um of their sites (worst %.3f um)" [llength $lines] $worst]
+  }
 }
 
 # ----------------------------------------------------------------------------
