@@ -38,7 +38,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages and hints guide eqcheck through the clock gates and kept registers.
+set hints [file join [file dirname $netlist] synth_hints]
+synthesize -effort $::env(SYNTH_EFFORT) -stages $hints
+write_hints $hints
 report_results
 report_results > $reports/results.rpt
 report_cell_usage > $reports/cells.rpt
