@@ -25,11 +25,20 @@ source [file join [file dirname [info script]] epc_engine_ports.sdc]
 
 # The scan ports carry no data in functional operation. They take the budget
 # of the west streams, which keeps the last flops of the chains near their
-# ports; shift mode times them in earnest.
-set_input_delay  {*}$core_edge -min 0   [get_ports scan_in*]
-set_input_delay  {*}$core_edge -max 290 [get_ports scan_in*]
-set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
-set_output_delay {*}$core_edge -max 290 [get_ports scan_out*]
+# ports; shift mode times them in earnest. Chains 30 and 31 hold the clk_cfg
+# flops, the others those of clk_core.
+set core_scan_in  [get_ports {scan_in[?] scan_in[1?] scan_in[2?]}]
+set core_scan_out [get_ports {scan_out[?] scan_out[1?] scan_out[2?]}]
+set cfg_scan_in   [get_ports {scan_in[30] scan_in[31]}]
+set cfg_scan_out  [get_ports {scan_out[30] scan_out[31]}]
+set_input_delay  {*}$core_edge -min 0   $core_scan_in
+set_input_delay  {*}$core_edge -max 290 $core_scan_in
+set_output_delay {*}$core_edge -min 0   $core_scan_out
+set_output_delay {*}$core_edge -max 290 $core_scan_out
+set_input_delay  {*}$cfg_edge  -min 0   $cfg_scan_in
+set_input_delay  {*}$cfg_edge  -max 290 $cfg_scan_in
+set_output_delay {*}$cfg_edge  -min 0   $cfg_scan_out
+set_output_delay {*}$cfg_edge  -max 290 $cfg_scan_out
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -23,18 +23,20 @@ set_case_analysis 1 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] epc_engine_ports.sdc]
 
-# Scan chains, east edge. Chains of either clock sit on these ports, so each
-# port is timed against both clocks at 30% of the shift period.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_edge -min 0    $scan_inputs
-set_input_delay  {*}$core_edge -max 3000 $scan_inputs
-set_input_delay  {*}$cfg_edge  -min 0    -add_delay $scan_inputs
-set_input_delay  {*}$cfg_edge  -max 3000 -add_delay $scan_inputs
-set_output_delay {*}$core_edge -min 0    $scan_outputs
-set_output_delay {*}$core_edge -max 3000 $scan_outputs
-set_output_delay {*}$cfg_edge  -min 0    -add_delay $scan_outputs
-set_output_delay {*}$cfg_edge  -max 3000 -add_delay $scan_outputs
+# Scan chains, east edge, at 30% of the shift period. Chains 30 and 31 hold
+# the clk_cfg flops, the others those of clk_core.
+set core_scan_in  [get_ports {scan_in[?] scan_in[1?] scan_in[2?]}]
+set core_scan_out [get_ports {scan_out[?] scan_out[1?] scan_out[2?]}]
+set cfg_scan_in   [get_ports {scan_in[30] scan_in[31]}]
+set cfg_scan_out  [get_ports {scan_out[30] scan_out[31]}]
+set_input_delay  {*}$core_edge -min 0    $core_scan_in
+set_input_delay  {*}$core_edge -max 3000 $core_scan_in
+set_output_delay {*}$core_edge -min 0    $core_scan_out
+set_output_delay {*}$core_edge -max 3000 $core_scan_out
+set_input_delay  {*}$cfg_edge  -min 0    $cfg_scan_in
+set_input_delay  {*}$cfg_edge  -max 3000 $cfg_scan_in
+set_output_delay {*}$cfg_edge  -min 0    $cfg_scan_out
+set_output_delay {*}$cfg_edge  -max 3000 $cfg_scan_out
 
 # ----------------------------------------------------------------------------
 # Resets
