@@ -42,6 +42,7 @@ set ::route(top_signal)   M7
 set ::scan(chains)        32
 set ::scan(max_length)    500
 set ::scan(enable)        scan_en
+set ::scan(cfg_ports)     {30 31}
 
 # ----------------------------------------------------------------------------
 # Placement

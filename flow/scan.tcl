@@ -97,29 +97,40 @@ proc scan_stitch {} {
     dict set domains $inst [scan_clock_port [$inst findITerm CLK]]
   }
 
-  # Chains of the register clock first, the rest of the ports for the core.
+  # The register clock's flops take the chains of the ports that the
+  # constraints time against clk_cfg, the core's flops all the others.
   set core_flops [dict keys [dict filter $domains value clk_core]]
   set cfg_flops  [dict keys [dict filter $domains value clk_cfg]]
   set other [expr {[dict size $domains] - [llength $core_flops] - [llength $cfg_flops]}]
   if {$other} { error "scan: $other scan flops reach neither clock port" }
-  set cfg_chains  [expr {max(1, int(ceil([llength $cfg_flops] / double($::scan(max_length)))))}]
-  set core_chains [expr {$::scan(chains) - $cfg_chains}]
-  if {[llength $core_flops] > $core_chains * $::scan(max_length)} {
-    error "scan: [llength $core_flops] core flops exceed $core_chains chains of $::scan(max_length)"
+  set cfg_ports  $::scan(cfg_ports)
+  set core_ports {}
+  for {set index 0} {$index < $::scan(chains)} {incr index} {
+    if {$index ni $cfg_ports} { lappend core_ports $index }
+  }
+  foreach {flops ports} [list $core_flops $core_ports $cfg_flops $cfg_ports] {
+    if {[llength $flops] > [llength $ports] * $::scan(max_length)} {
+      error "scan: [llength $flops] flops exceed [llength $ports] chains of $::scan(max_length)"
+    }
   }
 
   # Each clock's flops are cut into stripes by y. A chain runs west along
   # the upper half of its stripe and back east along the lower half, so both
-  # ends lie near the scan ports on the east edge.
+  # ends lie near the scan ports on the east edge. Stripes and ports are
+  # matched from south to north.
   set chains {}
-  foreach {flops count} [list $core_flops $core_chains $cfg_flops $cfg_chains] {
-    set by_y [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[scan_centre $inst]}]]
+  foreach {flops ports} [list $core_flops $core_ports $cfg_flops $cfg_ports] {
+    set ports [lsort -integer -index 1 [lmap index $ports {
+      list $index [[[$block findBTerm "scan_in\[$index\]"] getBBox] yMin]
+    }]]
+    set count [llength $ports]
+    set by_y [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[scan_centre $inst]}]]
     set total [llength $by_y]
-    for {set index 0} {$index < $count} {incr index} {
-      set stripe [lrange $by_y [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    for {set stripe_index 0} {$stripe_index < $count} {incr stripe_index} {
+      set stripe [lrange $by_y [expr {$stripe_index * $total / $count}] [expr {($stripe_index + 1) * $total / $count - 1}]]
       set half [expr {[llength $stripe] / 2}]
-      set out  [lsort -integer -decreasing -index 1 [lmap item [lrange $stripe $half end] {list [lindex $item 0] [lindex $item 1]}]]
-      set back [lsort -integer -index 1 [lmap item [lrange $stripe 0 [expr {$half - 1}]] {list [lindex $item 0] [lindex $item 1]}]]
+      set out  [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+      set back [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
       set order [lmap item [concat $out $back] {lindex $item 0}]
 
       # Never end a chain on a synchronizer's first stage.
@@ -130,25 +141,13 @@ proc scan_stitch {} {
         set moved [lindex $order $pick]
         set order [concat [lreplace $order $pick $pick] [list $moved]]
       }
-      set centre [expr {[lindex $stripe $half 2]}]
-      lappend chains [list $centre $order]
+      lappend chains [list [lindex $ports $stripe_index 0] $order]
     }
   }
 
-  # Chains and port pairs are matched from south to north.
-  set ports {}
-  for {set index 0} {$index < $::scan(chains)} {incr index} {
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    set box [$bterm getBBox]
-    lappend ports [list $index [$box yMin]]
-  }
-  set ports  [lsort -integer -index 1 $ports]
-  set chains [lsort -integer -index 0 $chains]
-
   set report [open $::reports/scan_chains.txt w]
-  foreach port $ports chain $chains {
-    set index [lindex $port 0]
-    set order [lindex $chain 1]
+  foreach chain [lsort -integer -index 0 $chains] {
+    lassign $chain index order
     set scan_in  [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set net [$scan_in getNet]
@@ -176,5 +175,5 @@ proc scan_stitch {} {
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
   close $report
-  puts "scan: [llength $chains] chains stitched, [llength $cfg_flops] clk_cfg flops on $cfg_chains"
+  puts "scan: [llength $chains] chains stitched, [llength $cfg_flops] clk_cfg flops on chains $cfg_ports"
 }

@@ -494,7 +494,8 @@ for {set index 0} {$index < $::scan(chains)} {incr index} {
   if {!$length} { fail "chain $index holds no flop"; continue }
   if {$end ne "scan_out\[$index\]"} { fail "chain $index ends on '$end', not scan_out\[$index\]" chains }
   if {$length > $::scan(max_length)} { fail "chain $index holds $length flops, over $::scan(max_length)" }
-  if {[llength [lsort -unique $domains]] != 1} { fail "chain $index mixes clocks [lsort -unique $domains]" }
+  set clock [expr {$index in $::scan(cfg_ports) ? "clk_cfg" : "clk_core"}]
+  if {[lsort -unique $domains] ne $clock} { fail "chain $index holds flops of [lsort -unique $domains], not of $clock alone" }
 
   # The last flop must not be a synchronizer's first stage.
   set data [[$last findITerm D] getNet]
