@@ -27,8 +27,12 @@ source [file join [file dirname [info script]] epc_engine_ports.sdc]
 # of the west streams, which keeps the last flops of the chains near their
 # ports; shift mode times them in earnest. Chains 30 and 31 hold the clk_cfg
 # flops, the others those of clk_core.
-set core_scan_in  [get_ports {scan_in[?] scan_in[1?] scan_in[2?]}]
-set core_scan_out [get_ports {scan_out[?] scan_out[1?] scan_out[2?]}]
+set core_chains {}
+for {set chain 0} {$chain < 30} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set cfg_scan_in   [get_ports {scan_in[30] scan_in[31]}]
 set cfg_scan_out  [get_ports {scan_out[30] scan_out[31]}]
 set_input_delay  {*}$core_edge -min 0   $core_scan_in
