@@ -122,10 +122,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro [dict get $banks [expr {$pair + 4}] b] $x_b $south_y MX
 }
 
-# The centre of the lane corridor, for the pins and the slices.
+# The centre of the lane corridor, for the pass-through pins.
 set ::corridor(x) [expr {($rows_x0 + $rows_x1) / 2.0}]
-set ::corridor(y0) [expr {$south_y + $sram_height}]
-set ::corridor(y1) $north_y
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -136,8 +134,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance $::fp(tap_distance) -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The tap command skips row segments shorter than 14 um, such as those in the
-# pair channels, so each one without a tap gets one at its west end.
+# Row segments under 14 um beside macros, such as those in the pair channels,
+# can be left without a tap by the stock command, so any segment without one
+# gets one at its west end.
 set tap [[ord::get_db] findMaster $tap_master]
 set taps_by_row [dict create]
 foreach inst [$block getInsts] {
