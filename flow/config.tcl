@@ -14,6 +14,7 @@ set ::fp(margin_y)        1.08
 set ::fp(margin_x)        1.62
 set ::fp(site)            asap7sc7p5t
 set ::fp(west_strip)      32.0
+set ::fp(east_strip_min)  24.0
 set ::fp(edge_strip)      6.0
 set ::fp(pair_channel)    10.0
 set ::fp(queue_gap)       4.32

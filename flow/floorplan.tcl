@@ -106,8 +106,9 @@ place_macro [dict get $queue 0] $core_x0 $lower MY
 set pair_width [expr {2 * $sram_width + $::fp(pair_channel)}]
 set rows_x0    [expr {$core_x0 + $::fp(west_strip)}]
 set rows_x1    [expr {$rows_x0 + 4 * $pair_width}]
-if {$rows_x1 > $core_x1 - $::fp(west_strip)} {
-  error [format "floorplan: bank rows end at %.1f um, leaving no east strip in a core of %.1f um" $rows_x1 $core_width]
+if {$rows_x1 > $core_x1 - $::fp(east_strip_min)} {
+  error [format "floorplan: bank rows end at %.1f um, leaving under %.0f um of east strip in a core of %.1f um" \
+    $rows_x1 $::fp(east_strip_min) $core_width]
 }
 set north_y [expr {$core_y1 - $::fp(edge_strip) - $sram_height}]
 set north_y [expr {$core_y0 + floor(($north_y - $core_y0) / 0.27) * 0.27}]
