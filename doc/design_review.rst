@@ -1,0 +1,165 @@
+.. ============================================================================
+.. design_review.rst: review findings against the plan and their cover
+.. ============================================================================
+
+=============================================
+Edge placement checker engine: design review
+=============================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan and
+the requirements. Each finding below gives its failing case, its severity,
+the change made, and the bench run (``+test=NAME``) or flow run that
+covers it. Bench runs are those of the top-level testbench; flow runs are
+recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - L1
+     - A tile without edges cannot end its list, so every later tile is
+       paired with the wrong list or the halves deadlock.
+     - serious
+     - One descriptor with the empty flag and ``edge_tlast`` frees the
+       half and returns one empty record (specification 4.6).
+     - ``empty_clip``
+   * - L2, O4
+     - A flat profile divides by zero, and a peak beside a profile end
+       gives a negative denominator and an offset of -112.
+     - serious
+     - Peak over m1 to m14, no fit at either end, zero denominator gives
+       a zero term, minimum gradient flags no edge (specification 5).
+     - ``fit_cases``
+   * - L3, O1
+     - A status copy rewritten while the register side takes it reads
+       0x01FF for a counter stepping from 0x00FF to 0x0100.
+     - serious
+     - Toggle with acknowledge, data held until acknowledged
+       (specification 6.3).
+     - ``registers``
+   * - O2
+     - Shadows loaded from the live register file at a tile start can
+       take a half-written pitch of zero and hang the walk.
+     - serious
+     - Staging copy taken on an update, shadows loaded from it at a list
+       start (specification 6.2).
+     - ``registers``, ``table_change``
+   * - L4
+     - A reset of one side leaves the toggles at a parity that loses the
+       configuration or shows stale status.
+     - serious
+     - The register side sees the core reset through its own
+       synchronizer, leaving core reset raises an update, a register
+       reset clears the status copy's valid bit.
+     - ``core_reset``, ``cfg_reset``
+   * - L5
+     - A ready reset synchronously stays high in the cycle the reset
+       falls, and closed clock gates hide registers from the reset.
+     - serious
+     - Readies, ``res_tvalid`` and ``cfg_ack`` forced low by the reset
+       pin; every clock gate open in reset.
+     - ``core_reset``, ``cfg_reset``, four-state check
+   * - L6
+     - A requester that holds ``cfg_req`` through a register reset hangs.
+     - minor
+     - ``cfg_req`` low during reset, a request after release is new.
+     - ``cfg_reset``
+   * - O3
+     - A tile start changes the tolerance table while records of the
+       previous tile are still in the fit.
+     - serious
+     - The tolerance limit travels with the site.
+     - ``table_change``
+   * - O5
+     - Diagonal steps of (8, 8) sixteenths are 0.707 pixel, so diagonal
+       edges are judged 41% more loosely.
+     - serious
+     - Diagonal offsets round((2k - 15) x 2.828) sixteenths per axis.
+     - ``directions``, ``true_offset``
+   * - O6, B3
+     - Ten lanes do not divide 16 samples and lose issue slots.
+     - serious
+     - Samples dealt in one continuous sequence across sites and lanes.
+     - ``workload`` at the chosen ``LANES`` and at 8 (runs/)
+   * - B1
+     - Rows under 14 um in the bank channels get no taps.
+     - serious
+     - The floorplan script places a tap in every short row segment.
+     - floorplan check, ``signoff run --early``
+   * - B2
+     - Stages planned at 18 gate levels do not fit 714 ps.
+     - serious
+     - About 12 LVT levels a stage, three-cycle peak search, profile
+       registered at the fit's entry.
+     - placed timing (runs/)
+   * - B4
+     - South macros drawn R0 or MY put their read ports 24 to 42 um from
+       the corridor.
+     - serious
+     - South pairs R180 and MX.
+     - floorplan check
+   * - B5
+     - An extra address register made the SRAM read one cycle late.
+     - minor
+     - The winner-address register drives the SRAM directly.
+     - placed timing; hold at the fast corner not yet run
+   * - B6
+     - The arbiter does not fit a 20 um cluster.
+     - minor
+     - Cluster of about 33 um, pass-through pins east of it.
+     - placement picture
+   * - B7
+     - The power total was wrong and the SRAM power counted twice.
+     - minor
+     - About 120 mW planned, SRAM power from its Liberty.
+     - not yet run (sign-off power)
+   * - S1
+     - The parabola's offset term had the wrong sign, moving every
+       asymmetric peak to the wrong side of its sample, and the model
+       shared the fault.
+     - serious
+     - Numerator w(p+1) - w(p-1) (specification 5.3).
+     - ``true_offset`` (checked against the edge's true position, not
+       the model)
+   * - S2
+     - On diagonal normals the central differences span 11 or 12
+       sixteenths, which biases the fit by about 10/64 pixel.
+     - serious
+     - Each difference scaled by the other span before the peak search
+       (specification 5.1).
+     - ``true_offset``, ``directions``
+   * - S3
+     - After a core reset in mid-tile the sender resumes mid-tile and all
+       later tiles are shifted or paired with the wrong list.
+     - serious
+     - Senders restart at beat 0 and the first descriptor of a list after
+       a core reset; a misplaced ``pix_tlast`` sets ``frame_error``.
+     - ``core_reset``, ``frame_error``
+   * - S4
+     - Register writes hang while the core is held in reset, since no
+       update can be acknowledged.
+     - serious
+     - Writes during core reset are acknowledged at once and carried by
+       the update at release.
+     - ``core_reset``
+   * - S5
+     - The last sites of a tile are judged with the next tile's minimum
+       gradient.
+     - serious
+     - The minimum gradient travels with the site.
+     - ``table_change``
+   * - S6
+     - A tile can start with a half-written tolerance table.
+     - serious
+     - Writes change the register file only; a write to COMMIT carries
+       the whole file to the core.
+     - ``registers``, ``table_change``

@@ -1,0 +1,200 @@
+.. ============================================================================
+.. interface.rst: behaviour at the engine's ports and registers
+.. ============================================================================
+
+==========================================
+Edge placement checker engine: interface
+==========================================
+
+1 Ports
+=======
+
+The engine has four streams or ports in normal use, a pass-through bus and
+the test ports. The table below lists every port with its clock and the
+edge of the block on which it is placed. Budgets are given in the
+specification's limits and in the constraints.
+
+==================  =====  =====  =========  =====  ========================
+Port                Dir    Bits   Clock      Edge   Function
+==================  =====  =====  =========  =====  ========================
+clk_core            in     1      -          west   core clock, 1.4 GHz
+rst_core_n          in     1      async      west   core reset, active low
+clk_cfg             in     1      -          east   register clock, 250 MHz
+rst_cfg_n           in     1      async      east   register reset, active low
+pix_tdata           in     64     clk_core   west   pixel beat
+pix_tvalid          in     1      clk_core   west
+pix_tlast           in     1      clk_core   west   beat 2047 of a tile
+pix_tready          out    1      clk_core   west
+edge_tdata          in     64     clk_core   west   edge descriptor
+edge_tvalid         in     1      clk_core   west
+edge_tlast          in     1      clk_core   west   last descriptor of a list
+edge_tready         out    1      clk_core   west
+res_tdata           out    64     clk_core   east   result record
+res_tvalid          out    1      clk_core   east
+res_tlast           out    1      clk_core   east   last record of a tile
+res_tready          in     1      clk_core   east
+cfg_req             in     1      clk_cfg    east   register request
+cfg_we              in     1      clk_cfg    east   write when high
+cfg_addr            in     8      clk_cfg    east   register index
+cfg_wdata           in     32     clk_cfg    east
+cfg_ack             out    1      clk_cfg    east   one cycle a request
+cfg_rdata           out    32     clk_cfg    east   valid with cfg_ack
+pt_in               in     288    clk_core   south  pass-through bus in
+pt_out              out    288    clk_core   north  pass-through bus out
+scan_en             in     1      -          east   scan shift enable
+test_mode           in     1      -          east   bypasses reset synchronizers
+scan_in             in     32     clk        east   chain inputs
+scan_out            out    32     clk        east   chain outputs
+==================  =====  =====  =========  =====  ========================
+
+In functional use ``scan_en`` and ``test_mode`` are low. The formats of the
+pixel beat, the edge descriptor and the result record are given in the
+specification, section 2, and the register map in section 7.
+
+2 Pixel stream
+==============
+
+A beat is taken at a rising edge of ``clk_core`` at which ``pix_tvalid``
+and ``pix_tready`` are both high. ``pix_tready`` comes from a register and
+never depends on the inputs of the same cycle. It is high while one of the
+two halves is filling or free. With one half active and the other ready,
+``pix_tready`` stays low until the active half is freed at the end of its
+edge list, so the sender can be at most one tile ahead of the edge walk.
+
+A tile ends at beat 2047 or at a beat with ``pix_tlast``, whichever comes
+first, and the next beat starts a new tile. A ``pix_tlast`` on any other
+beat, or beat 2047 without it, sets STATUS bit 3 (``frame_error``), which
+stays set until a core reset. Back-to-back tiles run with no gap.
+
+3 Edge stream
+=============
+
+Descriptors are taken like pixel beats. The queue holds 516 descriptors
+(512 in its ring and four prefetched). Apart from a full queue,
+``edge_tready`` is low for single cycles only, when a read of the queue's
+SRAM must go before the write that the next descriptor would need. Number
+the descriptors from 0 after reset in the order accepted. When the queue
+starts to read descriptor j in cycle c, ``edge_tready`` is low in cycle
+c + 1 if the next descriptor to be accepted has the parity of j. With a
+continuous sender and the walk taking one descriptor every cycle, the
+stream takes at least two descriptors in every three cycles.
+
+The edge list of a tile is the run of descriptors up to and including the
+one with ``edge_tlast``. Lists are paired with tiles in order: the first
+list with the first tile, and so on. A tile without edges is sent as one
+descriptor with bit 63 (``empty``) set and ``edge_tlast``.
+
+4 Result stream
+===============
+
+Every site gives one record, in the order in which the sites were walked
+(descriptor order, then site index). A record leaves at a rising edge at
+which ``res_tvalid`` and ``res_tready`` are both high. ``res_tdata``,
+``res_tlast`` and ``res_tvalid`` come from registers and hold while
+``res_tready`` is low. ``res_tlast`` marks the record of the last site of
+a list, or the single record of an empty tile.
+
+Holding ``res_tready`` low stops the issue of new sites once the 16-entry
+result FIFO is spoken for, and nothing else: the loader and the edge queue
+keep accepting until their own storage is full.
+
+5 Register port
+===============
+
+The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` and holds them until the rising edge of ``clk_cfg`` at which
+``cfg_ack`` is high. ``cfg_ack`` is high for exactly one cycle a request,
+one cycle after the request is first seen at the earliest. ``cfg_rdata``
+is valid with the acknowledge of a read and zero otherwise. A ``cfg_req``
+that is high in the cycle after the acknowledge is a new request.
+
+Writes change the register file only. A write to COMMIT (index 0x03)
+raises an update that carries the whole register file to the core. While
+an update is pending, every write, COMMIT included, is held without an
+acknowledge until the core has taken the update (about four cycles of
+``clk_cfg``). Reads are never held. The configuration in the core's shadow
+copy changes only when a list starts, so a tile is always walked with the
+configuration of one COMMIT.
+
+The status registers (STATUS, RECORDS, TILES, STALLS) are a copy that the
+core refreshes about every 12 ns. Every copy is a snapshot of the core's
+counters taken in one cycle, so a counter read never shows a torn value
+and RECORDS and TILES never step backwards outside a core reset.
+
+6 Resets
+========
+
+6.1 Core reset alone
+--------------------
+
+When ``rst_core_n`` falls, ``pix_tready``, ``edge_tready`` and
+``res_tvalid`` drop at once, not at the next clock edge, so no transfer is
+taken or offered in the cycle in which the reset asserts. The core's own
+synchronizer releases at the second rising edge of ``clk_core`` after
+``rst_core_n`` rises, and the readies rise at the third.
+
+A core reset empties the pipeline, frees both halves, flushes the edge
+queue and the result FIFO, and clears RECORDS, TILES, STALLS and
+``frame_error``. The register file is kept. The sender of the pixel and
+edge streams must start again at beat 0 of a tile and at the first
+descriptor of its list, and the receiver of the result stream must drop
+any partial list.
+
+At the register port, STATUS bit 1 (core in reset) is set at once. While it
+is set, STATUS reads 0x00000002, the counters read zero, and writes are
+acknowledged one cycle after they are seen, a held write included. The bit
+clears two ``clk_cfg`` edges after ``rst_core_n`` rises. One update then
+carries everything written before or during the reset, further writes are
+held until the core takes it, and the status copy becomes valid again
+about three cycles later.
+
+6.2 Register reset alone
+------------------------
+
+When ``rst_cfg_n`` falls, ``cfg_ack`` drops at once. It stays low until the
+register side's synchronizer releases, two ``clk_cfg`` edges after
+``rst_cfg_n`` rises. ``cfg_req`` must be low while ``rst_cfg_n`` is
+asserted, and a request seen in the first cycle after release is served as
+a new one. The registers return to their defaults and one update with the
+defaults is raised once any earlier transfer has been acknowledged. Writes
+after the release are held until the core has taken that update. STATUS
+reads with bit 0 (valid) clear and the counters read zero until a fresh
+copy arrives, about three cycles after the release. The core keeps
+running with its shadow configuration and takes the defaults at its next
+list start.
+
+7 Meeting requests
+==================
+
+Where two requests can meet on one resource, the outcome is listed below.
+
+============================================  ================================
+Case                                          Outcome
+============================================  ================================
+Edge queue read and write in one SRAM         the read goes first,
+                                              ``edge_tready`` low one cycle
+Register write while an update is pending     held until the update is taken
+Register write while the core is in reset     acknowledged at once, carried by
+                                              the update at release
+COMMIT against a core reset                   the core ends with the register
+                                              file as written, either way
+Status read in the cycle a new copy lands     the older copy; both are whole
+                                              snapshots (order free)
+Status read during a core reset               0x00000002, counters zero
+List start in the cycle the staging copy      the list uses the previous
+is written                                    configuration (order free)
+Tile hand-over with sites in flight           each site keeps the tolerance
+                                              limit and minimum gradient read
+                                              when it was issued
+Both resets overlapping, either order         the core ends with the register
+                                              file as at the later release
+============================================  ================================
+
+8 Pass-through bus
+==================
+
+``pt_out`` equals ``pt_in`` two rising edges of ``clk_core`` earlier, bit
+for bit. The bus has no handshake and no reset, so its value is unknown
+until two clocks after power-up. ``pt_in`` enters the south edge and
+``pt_out`` leaves the north edge at the same offsets and in the same bit
+order.
