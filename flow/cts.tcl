@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

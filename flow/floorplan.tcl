@@ -6,7 +6,7 @@ source flow/setup.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_TOP)
-read_sdc $::env(FUNC_SDC)
+read_constraints
 source $::platform/setRC.tcl
 
 set block [ord::get_db_block]

@@ -24,8 +24,10 @@ global_placement -density $::place(density) -timing_driven -incremental
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
-# Setup is repaired here already: res_tvalid follows rst_core_n from the west
-# edge to the east one, and missed its 354 ps by 63 ps without it.
+# Every port gets a buffer of its own next to its pin. Setup is repaired here
+# already: res_tvalid follows rst_core_n from the west edge to the east one,
+# and missed its 354 ps by 63 ps without it.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

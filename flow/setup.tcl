@@ -36,9 +36,17 @@ set_dont_use [concat $::env(DONT_USE) DFFHQx4* DFFLQx4*]
 # ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
+# The flow leaves scan_en and test_mode free, so that the scan enable gets a
+# buffer tree, which repair skips on a constant net, and the shift paths get
+# hold repair. Sign-off holds both by case analysis in each mode.
+proc read_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
-  read_sdc $::env(FUNC_SDC)
+  read_constraints
   source $::platform/setRC.tcl
   set_routing_layers -signal $::route(signal) -clock $::route(clock)
 }

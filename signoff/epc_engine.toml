@@ -112,96 +112,87 @@ reason = "the status copy stays still until the register side acknowledges the p
 # the VDD squares), as the floorplan writes them for this outline.
 [power]
 sources.VDD = [
-  ["M9", 8.620, 12.230],
-  ["M9", 8.620, 18.230],
-  ["M9", 8.620, 24.230],
-  ["M9", 58.620, 12.230],
-  ["M9", 58.620, 18.230],
-  ["M9", 58.620, 24.230],
-  ["M9", 108.620, 12.230],
-  ["M9", 108.620, 18.230],
-  ["M9", 108.620, 24.230],
-  ["M9", 158.620, 12.230],
-  ["M9", 158.620, 18.230],
-  ["M9", 158.620, 24.230],
-  ["M9", 208.620, 12.230],
-  ["M9", 208.620, 18.230],
-  ["M9", 208.620, 24.230],
-  ["M9", 8.620, 62.230],
-  ["M9", 8.620, 68.230],
-  ["M9", 8.620, 74.230],
-  ["M9", 58.620, 62.230],
-  ["M9", 58.620, 68.230],
-  ["M9", 58.620, 74.230],
-  ["M9", 108.620, 62.230],
-  ["M9", 108.620, 68.230],
-  ["M9", 108.620, 74.230],
-  ["M9", 158.620, 62.230],
-  ["M9", 158.620, 68.230],
-  ["M9", 158.620, 74.230],
-  ["M9", 208.620, 62.230],
-  ["M9", 208.620, 68.230],
-  ["M9", 208.620, 74.230],
-  ["M9", 8.620, 112.230],
-  ["M9", 8.620, 118.230],
-  ["M9", 8.620, 124.230],
-  ["M9", 58.620, 112.230],
-  ["M9", 58.620, 118.230],
-  ["M9", 58.620, 124.230],
-  ["M9", 108.620, 112.230],
-  ["M9", 108.620, 118.230],
-  ["M9", 108.620, 124.230],
-  ["M9", 158.620, 112.230],
-  ["M9", 158.620, 118.230],
-  ["M9", 158.620, 124.230],
-  ["M9", 208.620, 112.230],
-  ["M9", 208.620, 118.230],
-  ["M9", 208.620, 124.230]
+  ["M9", 18.620, 11.420],
+  ["M9", 18.620, 17.420],
+  ["M9", 18.620, 23.420],
+  ["M9", 68.620, 11.420],
+  ["M9", 68.620, 17.420],
+  ["M9", 68.620, 23.420],
+  ["M9", 118.620, 11.420],
+  ["M9", 118.620, 17.420],
+  ["M9", 118.620, 23.420],
+  ["M9", 168.620, 11.420],
+  ["M9", 168.620, 17.420],
+  ["M9", 168.620, 23.420],
+  ["M9", 218.620, 11.420],
+  ["M9", 218.620, 17.420],
+  ["M9", 218.620, 23.420],
+  ["M9", 18.620, 61.420],
+  ["M9", 18.620, 67.420],
+  ["M9", 18.620, 73.420],
+  ["M9", 68.620, 61.420],
+  ["M9", 68.620, 67.420],
+  ["M9", 68.620, 73.420],
+  ["M9", 118.620, 61.420],
+  ["M9", 118.620, 67.420],
+  ["M9", 118.620, 73.420],
+  ["M9", 168.620, 61.420],
+  ["M9", 168.620, 67.420],
+  ["M9", 168.620, 73.420],
+  ["M9", 218.620, 61.420],
+  ["M9", 218.620, 67.420],
+  ["M9", 218.620, 73.420],
+  ["M9", 18.620, 111.420],
+  ["M9", 18.620, 117.420],
+  ["M9", 18.620, 123.420],
+  ["M9", 68.620, 111.420],
+  ["M9", 68.620, 117.420],
+  ["M9", 68.620, 123.420],
+  ["M9", 118.620, 111.420],
+  ["M9", 118.620, 117.420],
+  ["M9", 118.620, 123.420],
+  ["M9", 168.620, 111.420],
+  ["M9", 168.620, 117.420],
+  ["M9", 168.620, 123.420],
+  ["M9", 218.620, 111.420],
+  ["M9", 218.620, 117.420],
+  ["M9", 218.620, 123.420]
 ]
 sources.VSS = [
-  ["M9", 33.620, 37.230],
-  ["M9", 33.620, 43.230],
-  ["M9", 33.620, 49.230],
-  ["M9", 83.620, 37.230],
-  ["M9", 83.620, 43.230],
-  ["M9", 83.620, 49.230],
-  ["M9", 133.620, 37.230],
-  ["M9", 133.620, 43.230],
-  ["M9", 133.620, 49.230],
-  ["M9", 183.620, 37.230],
-  ["M9", 183.620, 43.230],
-  ["M9", 183.620, 49.230],
-  ["M9", 233.620, 37.230],
-  ["M9", 233.620, 43.230],
-  ["M9", 233.620, 49.230],
-  ["M9", 33.620, 87.230],
-  ["M9", 33.620, 93.230],
-  ["M9", 33.620, 99.230],
-  ["M9", 83.620, 87.230],
-  ["M9", 83.620, 93.230],
-  ["M9", 83.620, 99.230],
-  ["M9", 133.620, 87.230],
-  ["M9", 133.620, 93.230],
-  ["M9", 133.620, 99.230],
-  ["M9", 183.620, 87.230],
-  ["M9", 183.620, 93.230],
-  ["M9", 183.620, 99.230],
-  ["M9", 233.620, 87.230],
-  ["M9", 233.620, 93.230],
-  ["M9", 233.620, 99.230],
-  ["M9", 33.620, 137.230],
-  ["M9", 33.620, 143.230],
-  ["M9", 33.620, 149.230],
-  ["M9", 83.620, 137.230],
-  ["M9", 83.620, 143.230],
-  ["M9", 83.620, 149.230],
-  ["M9", 133.620, 137.230],
-  ["M9", 133.620, 143.230],
-  ["M9", 133.620, 149.230],
-  ["M9", 183.620, 137.230],
-  ["M9", 183.620, 143.230],
-  ["M9", 183.620, 149.230],
-  ["M9", 233.620, 137.230],
-  ["M9", 233.620, 143.230],
-  ["M9", 233.620, 149.230]
+  ["M9", 43.620, 36.420],
+  ["M9", 43.620, 42.420],
+  ["M9", 43.620, 48.420],
+  ["M9", 93.620, 36.420],
+  ["M9", 93.620, 42.420],
+  ["M9", 93.620, 48.420],
+  ["M9", 143.620, 36.420],
+  ["M9", 143.620, 42.420],
+  ["M9", 143.620, 48.420],
+  ["M9", 193.620, 36.420],
+  ["M9", 193.620, 42.420],
+  ["M9", 193.620, 48.420],
+  ["M9", 43.620, 86.420],
+  ["M9", 43.620, 92.420],
+  ["M9", 43.620, 98.420],
+  ["M9", 93.620, 86.420],
+  ["M9", 93.620, 92.420],
+  ["M9", 93.620, 98.420],
+  ["M9", 143.620, 86.420],
+  ["M9", 143.620, 92.420],
+  ["M9", 143.620, 98.420],
+  ["M9", 193.620, 86.420],
+  ["M9", 193.620, 92.420],
+  ["M9", 193.620, 98.420],
+  ["M9", 43.620, 136.420],
+  ["M9", 43.620, 142.420],
+  ["M9", 43.620, 148.420],
+  ["M9", 93.620, 136.420],
+  ["M9", 93.620, 142.420],
+  ["M9", 93.620, 148.420],
+  ["M9", 143.620, 136.420],
+  ["M9", 143.620, 142.420],
+  ["M9", 143.620, 148.420],
+  ["M9", 193.620, 136.420],
+  ["M9", 193.620, 142.420],
+  ["M9", 193.620, 148.420]
 ]
