@@ -532,12 +532,13 @@ module epc_tb;
       if (!cfg_req || cfg_pending == 0) begin
         fail("cfg_ack without a request seen in an earlier cycle");
       end
-      if (cfg_we && cfg_rdata !== '0) begin
-        fail($sformatf("cfg_rdata %h with a write acknowledge", cfg_rdata));
-      end
       cfg_pending = 0;
     end else if (cfg_req) begin
       cfg_pending++;
+    end
+    if (!(cfg_ack && cfg_req && !cfg_we) && cfg_rdata !== '0) begin
+      fail($sformatf("cfg_rdata %h outside the acknowledge of a read (cfg_ack %b cfg_req %b cfg_we %b rst_cfg_n %b)",
+                     cfg_rdata, cfg_ack, cfg_req, cfg_we, rst_cfg_n));
     end
   end
 
@@ -667,7 +668,7 @@ module epc_tb;
       if (data[31:8] != '0) begin
         fail($sformatf("STATUS reads %h, bits 31:8 set", data));
       end
-      if (!rst_core_n && start - core_reset_edge > 3.0 * cfg_period && data[1:0] != 2'b10) begin
+      if (!rst_core_n && start - core_reset_edge > 3.0 * cfg_period && data != 32'h0000_0002) begin
         fail($sformatf("STATUS reads %h while the core is held in reset", data));
       end
       if (rst_core_n && start - core_reset_edge > 3.0 * cfg_period && data[1]) begin
@@ -789,9 +790,23 @@ module epc_tb;
     new_epoch();
   endtask
 
-  task automatic cfg_reset_assert();
-    @(posedge clk_cfg);
-    #(cfg_period * (0.2 + 0.6 * real'($urandom_range(100, 0)) / 100.0));
+  // With 'in_read_ack' the reset falls in the middle of a cycle in which a
+  // read is being acknowledged.
+  task automatic cfg_reset_assert(bit in_read_ack = 1'b0);
+    for (int tries = 0; tries < 1000; tries++) begin
+      @(posedge clk_cfg);
+      if (in_read_ack) begin
+        #(cfg_period / 2.0);
+      end else begin
+        #(cfg_period * (0.2 + 0.6 * real'($urandom_range(100, 0)) / 100.0));
+      end
+      if (!in_read_ack || (cfg_ack && cfg_req && !cfg_we)) begin
+        break;
+      end
+    end
+    if (in_read_ack && !(cfg_ack && cfg_req && !cfg_we)) begin
+      fail("no read acknowledge to reset into");
+    end
     rst_cfg_n = 1'b0;
     new_epoch();
     #0.010;
@@ -809,11 +824,13 @@ module epc_tb;
     new_epoch();
   endtask
 
-  // One clk_cfg cycle after a test raises held_write, a reset of the chosen
-  // domain is asserted, while the write that follows a COMMIT is still held.
+  // When a test raises held_write, a reset of the chosen domain is asserted
+  // within about a clk_cfg cycle, while the write that follows a COMMIT is
+  // still held, or else in the next read acknowledge.
   bit held_write;
   bit held_reset_core;
   bit held_reset_done;
+  bit held_reset_in_read;
 
   initial begin
     forever begin
@@ -823,7 +840,7 @@ module epc_tb;
       if (held_reset_core) begin
         core_reset_assert();
       end else begin
-        cfg_reset_assert();
+        cfg_reset_assert(held_reset_in_read);
       end
       held_reset_done = 1'b1;
     end
@@ -1648,8 +1665,8 @@ module epc_tb;
 
     repeat (4) @(posedge clk_cfg);
     status_read(8'h04, data, stable);
-    if (data[1:0] !== 2'b10) begin
-      fail($sformatf("STATUS reads %h during a core reset, expected core in reset and no copy", data));
+    if (data !== 32'h0000_0002) begin
+      fail($sformatf("STATUS reads %h during a core reset, expected 00000002", data));
     end
     for (int address = 5; address <= 7; address++) begin
       status_read(8'(address), data, stable);
@@ -1762,8 +1779,10 @@ module epc_tb;
       list_id = send_list(list, tile, core_config);
       wait_records(list_id, 5);
 
-      // reset with a write waiting behind a COMMIT in the second round
+      // reset in a read acknowledge in the first round, and with a write
+      // waiting behind a COMMIT in the second
       held_reset_core = 1'b0;
+      held_reset_in_read = (round == 0);
       if (round == 1) begin
         cfg_write(8'h03, 0);
       end
@@ -1793,6 +1812,33 @@ module epc_tb;
       for (int i = 8'h10; i <= 8'h1F; i++) begin
         cfg_expect(8'(i), TOL_DEFAULT);
       end
+      wait_drained();
+      check_quiet_status(1'b0);
+    end
+
+    // both resets overlapping in either order: the core ends with the
+    // register file as at the later release, which holds the defaults
+    for (int order = 0; order < 2; order++) begin
+      cfg = random_config(14, 24);
+      cfg_load(cfg, 1'b1);
+      poll_enable = 1'b0;
+      if (order == 0) begin
+        core_reset_assert();
+        cfg_reset_assert();
+        wait_core_cycles(10);
+        core_reset_release();
+        cfg_reset_release();
+      end else begin
+        cfg_reset_assert();
+        core_reset_assert();
+        wait_core_cycles(10);
+        cfg_reset_release();
+        core_reset_release();
+      end
+      poll_enable = 1'b1;
+      send_tile(tile);
+      direction_list(shapes, 2, 64, list);
+      void'(send_list(list, tile, default_config()));
       wait_drained();
       check_quiet_status(1'b0);
     end
