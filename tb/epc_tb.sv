@@ -12,13 +12,13 @@ module epc_tb;
   // ===========================================================================
   // Run options
   // ===========================================================================
-  string test_name;
-  int    seed;
-  int    lanes;
-  real   core_period;
-  real   cfg_period;
-  real   cfg_phase;
-  int    error_count;
+  string test_name = "";
+  int    seed = 0;
+  int    lanes = 0;
+  real   core_period = 0.0;
+  real   cfg_period = 0.0;
+  real   cfg_phase = 0.0;
+  int    error_count = 0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -133,9 +133,9 @@ module epc_tb;
   // ===========================================================================
   // Pass-through
   // ===========================================================================
-  logic [287:0] pt_seen [2];
-  int           pt_edges;
-  int           pt_checks;
+  logic [287:0] pt_seen [2] = '{default: '0};
+  int           pt_edges = 0;
+  int           pt_checks = 0;
 
   function automatic logic [287:0] random_bus();
     logic [287:0] value;
@@ -174,9 +174,9 @@ module epc_tb;
   pacing_t pix_pacing = PACE_FULL;
   pacing_t edge_pacing = PACE_FULL;
   pacing_t res_pacing = PACE_FULL;
-  int      pix_pause;
-  int      edge_pause;
-  int      res_pause;
+  int      pix_pause = 0;
+  int      edge_pause = 0;
+  int      res_pause = 0;
 
   function automatic bit pace_step(inout int pause_left, input pacing_t pacing);
     if (pause_left > 0) begin
@@ -196,15 +196,15 @@ module epc_tb;
   // ===========================================================================
   // Core-side counters, cleared by a core reset
   // ===========================================================================
-  longint core_cycle;
-  int     beats_accepted;
-  int     tiles_accepted;
-  int     descriptors_accepted;
-  int     lists_accepted;
-  int     records_accepted;
-  int     lists_done;
-  int     descriptors_done;
-  int     total_records;
+  longint core_cycle = 0;
+  int     beats_accepted = 0;
+  int     tiles_accepted = 0;
+  int     descriptors_accepted = 0;
+  int     lists_accepted = 0;
+  int     records_accepted = 0;
+  int     lists_done = 0;
+  int     descriptors_done = 0;
+  int     total_records = 0;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -220,8 +220,8 @@ module epc_tb;
   endclass
 
   tile_job pix_jobs [$];
-  tile_job pix_current;
-  int      pix_index;
+  tile_job pix_current = null;
+  int      pix_index = 0;
 
   always @(posedge clk_core) begin
     if (pix_current != null && pix_tvalid && pix_tready) begin
@@ -261,8 +261,8 @@ module epc_tb;
   endclass
 
   list_job edge_jobs [$];
-  list_job edge_current;
-  int      edge_index;
+  list_job edge_current = null;
+  int      edge_index = 0;
   longint  first_descriptor_cycle [int];
 
   always @(posedge clk_core) begin
@@ -305,17 +305,17 @@ module epc_tb;
   bit          expected_descriptor_end [$];
   int          expected_list [$];
   int          list_records_seen [int];
-  longint      last_record_cycle;
-  bit          res_ready_override;
-  bit          res_ready_value;
-  bit          res_holding;
-  logic [63:0] res_held_data;
-  logic        res_held_last;
-  bit          core_reset_seen;
-  int          cycles_out_of_reset;
-  int          edge_ready_low;
-  int          truth_checks;
-  int          truth_worst;
+  longint      last_record_cycle = 0;
+  bit          res_ready_override = 0;
+  bit          res_ready_value = 0;
+  bit          res_holding = 0;
+  logic [63:0] res_held_data = '0;
+  logic        res_held_last = '0;
+  bit          core_reset_seen = 0;
+  int          cycles_out_of_reset = 0;
+  int          edge_ready_low = 0;
+  int          truth_checks = 0;
+  int          truth_worst = 0;
   int          truth_limit = 3;
   int          truth_offset [int];
 
@@ -420,8 +420,7 @@ module epc_tb;
   // Register port
   // ===========================================================================
   realtime cfg_last_ack = -1.0;
-  int     cfg_pending;
-  logic   cfg_we_seen;
+  int     cfg_pending = 0;
 
   // Every access goes through one server process, so the port code exists
   // once. Requests change 0.1 ns after a clk_cfg edge, or at once when a reset
@@ -435,12 +434,12 @@ module epc_tb;
   } cfg_request_t;
 
   cfg_request_t cfg_requests [$];
-  int           cfg_tickets;
-  int           cfg_served;
+  int           cfg_tickets = 0;
+  int           cfg_served = 0;
   logic [31:0]  cfg_answer_data [int];
   bit           cfg_answer_done [int];
   int           cfg_answer_wait [int];
-  int           access_wait;
+  int           access_wait = 0;
   bit           cfg_finished [int];
   event         cfg_answered;
   event         cfg_kick;
@@ -521,9 +520,17 @@ module epc_tb;
     end
   end
 
-  // Request and acknowledge rules
+  // Request and acknowledge rules, from the third edge of the first register
+  // reset on, when its synchronous part has acted
+  int cfg_reset_edges = 0;
+
   always @(posedge clk_cfg) begin
-    if (!rst_cfg_n) begin
+    if (!rst_cfg_n && cfg_reset_edges < 3) begin
+      cfg_reset_edges++;
+    end
+    if (cfg_reset_edges < 3) begin
+      // not judged yet
+    end else if (!rst_cfg_n) begin
       if (cfg_ack) begin
         fail("cfg_ack high during register reset");
       end
@@ -536,7 +543,7 @@ module epc_tb;
     end else if (cfg_req) begin
       cfg_pending++;
     end
-    if (!(cfg_ack && cfg_req && !cfg_we) && cfg_rdata !== '0) begin
+    if (cfg_reset_edges >= 3 && !(cfg_ack && cfg_req && !cfg_we) && cfg_rdata !== '0) begin
       fail($sformatf("cfg_rdata %h outside the acknowledge of a read (cfg_ack %b cfg_req %b cfg_we %b rst_cfg_n %b)",
                      cfg_rdata, cfg_ack, cfg_req, cfg_we, rst_cfg_n));
     end
@@ -634,15 +641,15 @@ module epc_tb;
   // ===========================================================================
   // Status reads
   // ===========================================================================
-  int  status_epoch;
-  bit  poll_enable;
-  int  poll_reads;
-  int  seen_records;
-  int  seen_tiles;
-  int  seen_stalls;
-  bit  seen_valid;
-  int  max_stalls;
-  realtime core_reset_edge;
+  int  status_epoch = 0;
+  bit  poll_enable = 0;
+  int  poll_reads = 0;
+  int  seen_records = 0;
+  int  seen_tiles = 0;
+  int  seen_stalls = 0;
+  bit  seen_valid = 0;
+  int  max_stalls = 0;
+  realtime core_reset_edge = 0.0;
 
   function automatic void new_epoch();
     status_epoch++;
@@ -827,10 +834,10 @@ module epc_tb;
   // When a test raises held_write, a reset of the chosen domain is asserted
   // within about a clk_cfg cycle, while the write that follows a COMMIT is
   // still held, or else in the next read acknowledge.
-  bit held_write;
-  bit held_reset_core;
-  bit held_reset_done;
-  bit held_reset_in_read;
+  bit held_write = 0;
+  bit held_reset_core = 0;
+  bit held_reset_done = 0;
+  bit held_reset_in_read = 0;
 
   initial begin
     forever begin
@@ -849,7 +856,7 @@ module epc_tb;
   // ===========================================================================
   // Traffic helpers
   // ===========================================================================
-  int      next_list_id;
+  int      next_list_id = 0;
   int      next_edge_id = 1;
 
   task automatic send_tile(epc_tile tile, int beats = TILE_BEATS, int last_beat = TILE_BEATS - 1);
@@ -953,8 +960,8 @@ module epc_tb;
 
   // Counters and flags once traffic has stopped, checked by one process
   event quiet_request;
-  bit   quiet_frame_error;
-  int   quiet_done;
+  bit   quiet_frame_error = 0;
+  int   quiet_done = 0;
 
   task automatic check_quiet_status(bit frame_error);
     int target;
@@ -1259,16 +1266,16 @@ module epc_tb;
   // Test: edge cases of the fit
   // ===========================================================================
   // Cases that the fit test must reach, counted from the model's own fit
-  int case_flat;
-  int case_ramp;
-  int case_low_end;
-  int case_high_end;
-  int case_equal_neighbours;
-  int case_weak;
-  int case_at_threshold;
-  int case_at_tolerance;
-  int case_over_tolerance;
-  int case_negative_rounding;
+  int case_flat = 0;
+  int case_ramp = 0;
+  int case_low_end = 0;
+  int case_high_end = 0;
+  int case_equal_neighbours = 0;
+  int case_weak = 0;
+  int case_at_threshold = 0;
+  int case_at_tolerance = 0;
+  int case_over_tolerance = 0;
+  int case_negative_rounding = 0;
 
   function automatic void count_fit_cases(epc_tile tile, logic [63:0] list [$], config_t cfg);
     fit_t fit;
@@ -1937,7 +1944,7 @@ module epc_tb;
     $finish;
   end
 
-  bit test_finished;
+  bit test_finished = 0;
 
   initial begin
     #0.002;
