@@ -142,7 +142,9 @@ module epc_regs
   // clear after a pin pulse shorter than a cycle, which would otherwise hand a
   // stale acknowledge to the requester's next request.
   assign cfg_ack   = ack_q & rst_n & rst_async_n;
-  assign cfg_rdata = rdata_q;
+  // Read data is forced to zero with the acknowledge, so a reset that falls
+  // in a read's acknowledge cycle shows no data either.
+  assign cfg_rdata = rdata_q & {32{rst_n & rst_async_n}};
   assign commit    = commit_q;
 
 endmodule
