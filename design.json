@@ -21,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "epc_tb",
-    "files": ["tb/epc_model_pkg.sv", "tb/epc_tb.sv"],
+    "files": [
+      "tb/epc_model_pkg.sv",
+      "tb/epc_stim_pkg.sv",
+      "tb/epc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=directions +seed=11",
+      "+test=backpressure +seed=12",
+      "+test=empty_clip +seed=13",
+      "+test=fit_cases +seed=14",
+      "+test=true_offset +seed=15",
+      "+test=registers +seed=16",
+      "+test=table_change +seed=17",
+      "+test=core_reset +seed=18",
+      "+test=cfg_reset +seed=19",
+      "+test=frame_error +seed=20",
+      "+test=registers +seed=21"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/epc_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/epc_engine_func.sdc"]},
-  "goal": {"figure": "bench_sustained_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/epc_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
