@@ -267,9 +267,16 @@ Sample k lies at b_k = (2k - 15) * 16 in 1/64 pixel along the normal. For
 
 The peak is at least as large as both neighbours, so den >= 0 and
 abs(num) <= den, and the vertex lies within half a step (16 units) of
-b_p. A zero denominator gives offset = b_p. The whole offset is rounded
-toward zero, not its fractional part alone. For p = 1 or 14 the offset is
-b_p. The offset lies within -192 to +192.
+b_p. A zero denominator gives offset = b_p. With ties going to the lowest
+index the denominator of a fitted peak is always positive, so this case
+arises only with ``no_fit``. The whole offset is rounded toward zero, not
+its fractional part alone. For p = 1 or 14 the offset is b_p (-208 or
++208). A fitted offset lies within -192 to +192.
+
+The fit has a bias of its own. On an axis edge blurred over about one
+pixel it reaches about 16/64 pixel at some sub-pixel positions of the
+samples, and it stays within 3/64 pixel where the edge lies near a sample
+or midway between two.
 
 Example: w_7 = 60, w_8 = 100, w_9 = 80 and p = 8 give b_8 = 16, num = 20,
 den = 60 and offset = (960 + 320) / 60 = 21.33, reported as 21.
@@ -438,11 +445,16 @@ carries its address in that cycle. For each bank the winner is the lowest
 numbered requesting lane, and every lane that needs the same word of that
 bank shares the read. The lowest requesting lane always wins all of its
 banks, so every lane progresses. A lane requests only while its output
-FIFO has room for every item in flight. Nulls pass without a request.
+FIFO of nine entries has room for every item in flight, which lets one
+item a cycle flow. Nulls pass without a request.
 
-The fit takes a round from the lane outputs when every lane has one, and
-appends its samples, lane order, nulls skipped, to the profile being
-assembled. A site information FIFO in the site generator carries each
+The fit takes a round from the lane outputs when every lane has one and
+the head of the site information FIFO is a site with samples, and appends
+the round's samples, lane order, nulls skipped, to the profile being
+assembled. Nulls only ever fill the highest lanes of a round. An empty
+site at the head of the FIFO is passed on by itself, one a cycle, because
+every earlier site is complete by then and any partial profile belongs to
+a later site. A site information FIFO in the site generator carries each
 issued site's fields (edge_id, site, tol_class, tolerance limit, minimum
 gradient, dir, clipped, empty, last) to the fit in issue order. An empty
 site takes no samples.
