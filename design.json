@@ -76,7 +76,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/epc_engine_func.sdc"
     ]
