@@ -112,87 +112,87 @@ reason = "the status copy stays still until the register side acknowledges the p
 # the VDD squares), as the floorplan writes them for this outline.
 [power]
 sources.VDD = [
-  ["M9", 18.620, 11.420],
-  ["M9", 18.620, 17.420],
-  ["M9", 18.620, 23.420],
-  ["M9", 68.620, 11.420],
-  ["M9", 68.620, 17.420],
-  ["M9", 68.620, 23.420],
-  ["M9", 118.620, 11.420],
-  ["M9", 118.620, 17.420],
-  ["M9", 118.620, 23.420],
-  ["M9", 168.620, 11.420],
-  ["M9", 168.620, 17.420],
-  ["M9", 168.620, 23.420],
-  ["M9", 218.620, 11.420],
-  ["M9", 218.620, 17.420],
-  ["M9", 218.620, 23.420],
-  ["M9", 18.620, 61.420],
-  ["M9", 18.620, 67.420],
-  ["M9", 18.620, 73.420],
-  ["M9", 68.620, 61.420],
-  ["M9", 68.620, 67.420],
-  ["M9", 68.620, 73.420],
-  ["M9", 118.620, 61.420],
-  ["M9", 118.620, 67.420],
-  ["M9", 118.620, 73.420],
-  ["M9", 168.620, 61.420],
-  ["M9", 168.620, 67.420],
-  ["M9", 168.620, 73.420],
-  ["M9", 218.620, 61.420],
-  ["M9", 218.620, 67.420],
-  ["M9", 218.620, 73.420],
-  ["M9", 18.620, 111.420],
-  ["M9", 18.620, 117.420],
-  ["M9", 18.620, 123.420],
-  ["M9", 68.620, 111.420],
-  ["M9", 68.620, 117.420],
-  ["M9", 68.620, 123.420],
-  ["M9", 118.620, 111.420],
-  ["M9", 118.620, 117.420],
-  ["M9", 118.620, 123.420],
-  ["M9", 168.620, 111.420],
-  ["M9", 168.620, 117.420],
-  ["M9", 168.620, 123.420],
-  ["M9", 218.620, 111.420],
-  ["M9", 218.620, 117.420],
-  ["M9", 218.620, 123.420]
+  ["M9", 18.620, 11.150],
+  ["M9", 18.620, 17.150],
+  ["M9", 18.620, 23.150],
+  ["M9", 68.620, 11.150],
+  ["M9", 68.620, 17.150],
+  ["M9", 68.620, 23.150],
+  ["M9", 118.620, 11.150],
+  ["M9", 118.620, 17.150],
+  ["M9", 118.620, 23.150],
+  ["M9", 168.620, 11.150],
+  ["M9", 168.620, 17.150],
+  ["M9", 168.620, 23.150],
+  ["M9", 218.620, 11.150],
+  ["M9", 218.620, 17.150],
+  ["M9", 218.620, 23.150],
+  ["M9", 18.620, 61.150],
+  ["M9", 18.620, 67.150],
+  ["M9", 18.620, 73.150],
+  ["M9", 68.620, 61.150],
+  ["M9", 68.620, 67.150],
+  ["M9", 68.620, 73.150],
+  ["M9", 118.620, 61.150],
+  ["M9", 118.620, 67.150],
+  ["M9", 118.620, 73.150],
+  ["M9", 168.620, 61.150],
+  ["M9", 168.620, 67.150],
+  ["M9", 168.620, 73.150],
+  ["M9", 218.620, 61.150],
+  ["M9", 218.620, 67.150],
+  ["M9", 218.620, 73.150],
+  ["M9", 18.620, 111.150],
+  ["M9", 18.620, 117.150],
+  ["M9", 18.620, 123.150],
+  ["M9", 68.620, 111.150],
+  ["M9", 68.620, 117.150],
+  ["M9", 68.620, 123.150],
+  ["M9", 118.620, 111.150],
+  ["M9", 118.620, 117.150],
+  ["M9", 118.620, 123.150],
+  ["M9", 168.620, 111.150],
+  ["M9", 168.620, 117.150],
+  ["M9", 168.620, 123.150],
+  ["M9", 218.620, 111.150],
+  ["M9", 218.620, 117.150],
+  ["M9", 218.620, 123.150]
 ]
 sources.VSS = [
-  ["M9", 43.620, 36.420],
-  ["M9", 43.620, 42.420],
-  ["M9", 43.620, 48.420],
-  ["M9", 93.620, 36.420],
-  ["M9", 93.620, 42.420],
-  ["M9", 93.620, 48.420],
-  ["M9", 143.620, 36.420],
-  ["M9", 143.620, 42.420],
-  ["M9", 143.620, 48.420],
-  ["M9", 193.620, 36.420],
-  ["M9", 193.620, 42.420],
-  ["M9", 193.620, 48.420],
-  ["M9", 43.620, 86.420],
-  ["M9", 43.620, 92.420],
-  ["M9", 43.620, 98.420],
-  ["M9", 93.620, 86.420],
-  ["M9", 93.620, 92.420],
-  ["M9", 93.620, 98.420],
-  ["M9", 143.620, 86.420],
-  ["M9", 143.620, 92.420],
-  ["M9", 143.620, 98.420],
-  ["M9", 193.620, 86.420],
-  ["M9", 193.620, 92.420],
-  ["M9", 193.620, 98.420],
-  ["M9", 43.620, 136.420],
-  ["M9", 43.620, 142.420],
-  ["M9", 43.620, 148.420],
-  ["M9", 93.620, 136.420],
-  ["M9", 93.620, 142.420],
-  ["M9", 93.620, 148.420],
-  ["M9", 143.620, 136.420],
-  ["M9", 143.620, 142.420],
-  ["M9", 143.620, 148.420],
-  ["M9", 193.620, 136.420],
-  ["M9", 193.620, 142.420],
-  ["M9", 193.620, 148.420]
+  ["M9", 43.620, 36.150],
+  ["M9", 43.620, 42.150],
+  ["M9", 43.620, 48.150],
+  ["M9", 93.620, 36.150],
+  ["M9", 93.620, 42.150],
+  ["M9", 93.620, 48.150],
+  ["M9", 143.620, 36.150],
+  ["M9", 143.620, 42.150],
+  ["M9", 143.620, 48.150],
+  ["M9", 193.620, 36.150],
+  ["M9", 193.620, 42.150],
+  ["M9", 193.620, 48.150],
+  ["M9", 43.620, 86.150],
+  ["M9", 43.620, 92.150],
+  ["M9", 43.620, 98.150],
+  ["M9", 93.620, 86.150],
+  ["M9", 93.620, 92.150],
+  ["M9", 93.620, 98.150],
+  ["M9", 143.620, 86.150],
+  ["M9", 143.620, 92.150],
+  ["M9", 143.620, 98.150],
+  ["M9", 193.620, 86.150],
+  ["M9", 193.620, 92.150],
+  ["M9", 193.620, 98.150],
+  ["M9", 43.620, 136.150],
+  ["M9", 43.620, 142.150],
+  ["M9", 43.620, 148.150],
+  ["M9", 93.620, 136.150],
+  ["M9", 93.620, 142.150],
+  ["M9", 93.620, 148.150],
+  ["M9", 143.620, 136.150],
+  ["M9", 143.620, 142.150],
+  ["M9", 143.620, 148.150],
+  ["M9", 193.620, 136.150],
+  ["M9", 193.620, 142.150],
+  ["M9", 193.620, 148.150]
 ]
