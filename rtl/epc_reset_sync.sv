@@ -22,8 +22,21 @@ module epc_reset_sync (
     end
   end
 
+  // Test bypass
   // The reset port drives the domain directly in test mode, so scan shift
-  // and capture see a controllable reset.
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // and capture see a controllable reset. The select is a kit cell because
+  // synthesis otherwise adds a consensus term that keeps the raw port in
+  // the functional path, where test_mode = 0 must cut it.
+  logic functional_mode;
+
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1  (stage2_q),
+    .A2  (functional_mode),
+    .B1  (rst_n_in),
+    .B2  (test_mode),
+    .Y   (rst_n_out)
+  );
 
 endmodule

@@ -52,7 +52,7 @@ else
 fi
 
 # Kit cell and macro models stand in for the ones that sign-off supplies
-models=(tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv)
+models=(tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv)
 
 # ----------------------------------------------------------------------------
 # Build
