@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh: integration checks of every landing
+# ============================================================================
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Each step runs to the end, and its log is kept under build/ci.
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+step function   signoff run signoff/epc_engine.toml --only lock,design,bench,mutants \
+                  --out build/signoff/ci_function -j 4
+step xstate     scripts/check_xstate.sh
+step latency    scripts/check_latency.sh
+
+# ----------------------------------------------------------------------------
+# Flow at full size
+# ----------------------------------------------------------------------------
+step route      make route
+step floorplan  make check-floorplan
+step routed     make check-route
+step early      signoff run signoff/epc_engine.toml --early build/epc_engine/3_place.def \
+                  --out build/signoff/ci_early -j 4
+step eqcheck    make eqcheck
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+echo
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
