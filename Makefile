@@ -8,7 +8,11 @@ SCRATCH    := build/flow
 THREADS    ?= 8
 CPUS       ?= 7-14
 
-export DESIGN_TOP THREADS
+# Number of sampling lanes, given to the top as its LANES parameter. A trial
+# at another value should take a BUILD of its own.
+LANES      ?= 8
+
+export DESIGN_TOP THREADS LANES
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 
@@ -63,7 +67,7 @@ export SYNTH_EFFORT    ?= medium
 # the settings below. Each stage keeps a checksum list, which is rewritten
 # only when it differs, so an unchanged stage is skipped whatever the dates.
 KIT_SETTINGS     = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACROS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(DONT_USE)
-SYNTH_SETTINGS   = $(SYNTH_CMD) $(KIT_SETTINGS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(DESIGN_TOP)
+SYNTH_SETTINGS   = $(SYNTH_CMD) $(KIT_SETTINGS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(DESIGN_TOP) LANES=$(LANES)
 PNR_SETTINGS     = $(PNR_CMD) $(KIT_SETTINGS) $(DESIGN_TOP)
 FLOW_COMMON     := flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(PORTS_SDC)
 SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC)
