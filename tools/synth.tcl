@@ -24,7 +24,7 @@ set_dont_use [list {*}$::env(DONT_USE) DFFHQx4* DFFLQx4* SDF*]
 # Sources
 # ----------------------------------------------------------------------------
 set includes [lmap folder $::env(RTL_INCLUDE) {list -include $folder}]
-read_rtl -top $top {*}[concat {*}$includes] {*}$::env(RTL_FILES)
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}[concat {*}$includes] {*}$::env(RTL_FILES)
 set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity
