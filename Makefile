@@ -10,7 +10,7 @@ CPUS       ?= 7-14
 
 # Number of sampling lanes, given to the top as its LANES parameter. A trial
 # at another value should take a BUILD of its own.
-LANES      ?= 8
+LANES      ?= 10
 
 export DESIGN_TOP THREADS LANES
 export RESULTS_DIR := $(BUILD)

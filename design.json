@@ -55,7 +55,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +lanes=10",
       "+test=directions +seed=11",
       "+test=backpressure +seed=12",
       "+test=empty_clip +seed=13",

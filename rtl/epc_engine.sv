@@ -3,7 +3,7 @@
 // ============================================================================
 
 module epc_engine #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   // clocks and resets
   input  logic          clk_core,
