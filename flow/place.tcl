@@ -32,6 +32,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
+
+# Legalization moves cells by up to 18 um and left the crossbar path 2 ps
+# short at 10 lanes, so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
