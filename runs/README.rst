@@ -1,0 +1,59 @@
+.. ============================================================================
+.. README.rst: table of implementation runs
+.. ============================================================================
+
+===================
+Implementation runs
+===================
+
+1 Runs
+======
+
+Every run of the flow at full size is listed in the table below. WNS
+and TNS are the setup figures of ``clk_core`` in ps at the slow corner,
+taken with ideal clocks and placement parasitics after placement, and
+with propagated clocks and extracted parasitics after routing. Hold is
+the worst hold slack in ps of both clocks at the slow and fast corners
+after routing. Cells count every standard cell, taps and buffers
+included, and leave out fillers, decaps and the 18 macros. Area is the
+standard cell area in um2.
+
+================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
+Run               Date        Commit   LANES  Stage  Cells   WNS     TNS     Hold   Overflow  DRC  Area
+================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
+lanes8-place      2026-12-22  a572995  8      place  65,095  -20.1   -20.1   \-     \-        \-    9,808.0
+lanes9-place      2026-12-22  a572995  9      place  70,691  +6.9    0.0     \-     \-        \-   10,731.6
+lanes10-place     2026-12-22  a572995  10     place  76,120  -2.4    -2.4    \-     \-        \-   11,307.0
+lanes10-route     2026-12-22  a572995  10     route  79,111  +10.4   0.0     +5.4   0         0    11,725.5
+lanes10-margin    2026-12-22  a572995  10     place  76,394  -19.0   -59.1   \-     \-        \-   11,322.8
+lanes10-repair    2026-12-22  a572995  10     place  76,050  +20.3   0.0     \-     \-        \-   11,307.1
+lanes8-repair     2026-12-22  a572995  8      place  64,887  +21.3   0.0     \-     \-        \-    9,795.1
+lanes9-repair     2026-12-22  a572995  9      place  70,691  +6.9    0.0     \-     \-        \-   10,731.6
+lanes10-final     2026-12-22  03f31dd  10     route  79,269  +3.1    0.0     +6.1   0         0    11,772.5
+================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
+
+The runs at commit a572995 give LANES from make, on RTL whose default was
+still 8. The margin and repair runs used trial copies of the placement
+script on the floorplans of the place runs, and the repair step was then
+committed (03f31dd). The final run is the committed flow from synthesis
+on, with LANES at its new default of 10, and its placement is identical
+to lanes10-repair. Overflow is counted against the real track capacity.
+Global routing reports about 1,100 gcell edges above the capacity that
+remains after its 25% adjustment, all with free tracks.
+
+Timing through the SRAMs rests on the typical-only Liberty view of
+``fakeram_256x64``, so every path through a macro is an estimate.
+
+2 Records
+=========
+
+The runs that decided something are described in the records below.
+
+========================  =============================================
+Record                    Runs
+========================  =============================================
+``lanes-sizing.rst``      lanes8-place, lanes9-place, lanes10-place
+``lanes10-margin.rst``    lanes10-margin
+``lanes10-repair.rst``    lanes10-route, lanes10-repair, lanes8-repair,
+                          lanes9-repair, lanes10-final
+========================  =============================================
