@@ -171,3 +171,5 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include flow/views.mk

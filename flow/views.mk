@@ -1,0 +1,132 @@
+# ============================================================================
+# views.mk: final database, GDS, hand-off views and sign-off
+# ============================================================================
+
+.PHONY: final gds views signoff check-final check-slvt check-outline \
+        check-pass-through check-taps check-route check-xstate check-latency
+
+PYTHON_EXE  ?= python3
+VIEWS_DIR   := $(BUILD)/views
+export VIEWS_DIR
+export LIB_TYPICAL := $(subst _SS_,_TT_,$(LIB_SLOW))
+
+final: $(BUILD)/6_final.def $(BUILD)/reports/6_final_check.txt
+gds:   $(BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+FINAL_INPUTS = $(BUILD)/5_route.odb $(FLOW_COMMON) flow/final.tcl $(wildcard $(FLOW_HOOKS)/final_*.tcl)
+
+$(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
+	$(call checksum,$(FINAL_INPUTS),$(PNR_SETTINGS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.sum
+	$(RUN) $(PNR_CMD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	@cat $(BUILD)/reports/6_final_summary.txt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The platform's layer map, with the kit's cell layouts; the SRAM has none
+# and stays an empty cell.
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	$(RUN) $(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(DESIGN_TOP) --tech $(GDS_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' \
+	  --out $@.part > $(BUILD)/logs/6_gds.log 2>&1 || (tail -5 $(BUILD)/logs/6_gds.log; exit 1)
+	@mv $@.part $@
+	@tail -1 $(BUILD)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner and each mode is written in a session of its own.
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v _func.sdc _shift.sdc \
+                $(foreach tag,ss tt ff,_$(tag).lib _$(tag).spef))
+VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORTS_SDC)
+
+views: $(VIEW_FILES)
+
+corner_ss := slow
+corner_tt := typical
+corner_ff := fast
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS)
+	VIEW_CORNER=$(corner_$*) $(RUN) $(PNR_CMD) flow/views.tcl \
+	  > $(BUILD)/logs/7_views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/7_views_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(VIEW_INPUTS)
+	VIEW_MODE=func $(RUN) $(PNR_CMD) flow/views.tcl \
+	  > $(BUILD)/logs/7_views_func.log 2>&1 || (tail -20 $(BUILD)/logs/7_views_func.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(VIEW_INPUTS)
+	VIEW_MODE=shift $(RUN) $(PNR_CMD) flow/views.tcl \
+	  > $(BUILD)/logs/7_views_shift.log 2>&1 || (tail -20 $(BUILD)/logs/7_views_shift.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Target checks
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure, each judged on the layout by a
+# script of its own. A report keeps the script's lines without the reader's.
+# $(1): script, $(2): DEF, $(3): report
+define target_check
+	CHECK_DEF=$(2) CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/$(1).tcl > $(3).log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|licen[sc]e" $(3).log > $(3); rm $(3).log; \
+	  cat $(3); exit $$status
+endef
+
+CHECK_SOURCES := scripts/check_common.tcl flow/config.tcl
+
+check-final: $(BUILD)/reports/6_final_check.txt
+	@tail -3 $<
+
+check-slvt: $(BUILD)/6_final.def $(CHECK_SOURCES)
+	@$(call target_check,check_slvt,$<,$(BUILD)/reports/6_final_slvt.txt)
+
+# Utilization is reported at the floorplan and on the final layout.
+check-outline: $(BUILD)/2_floorplan.def $(BUILD)/6_final.def $(CHECK_SOURCES)
+	@$(call target_check,check_outline,$(BUILD)/2_floorplan.def,$(BUILD)/reports/2_floorplan_outline.txt)
+	@$(call target_check,check_outline,$(BUILD)/6_final.def,$(BUILD)/reports/6_final_outline.txt)
+
+check-pass-through: $(BUILD)/6_final.def $(CHECK_SOURCES)
+	@$(call target_check,check_pass_through,$<,$(BUILD)/reports/6_final_pass_through.txt)
+
+check-taps: $(BUILD)/6_final.def $(CHECK_SOURCES)
+	@$(call target_check,check_taps,$<,$(BUILD)/reports/6_final_taps.txt)
+
+# The continuous integration's gate on the routed layout.
+check-route: $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt $(CHECK_SOURCES)
+	@$(call target_check,check_route,$<,$(BUILD)/reports/5_route_route.txt)
+
+check-xstate:
+	scripts/check_xstate.sh
+
+check-latency:
+	scripts/check_latency.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run, then every check of the project's own. A failing
+# check that signoff/pending lists under its target name counts as open.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   := check-final check-slvt check-outline check-pass-through check-taps \
+                check-route eqcheck check-xstate check-latency
+
+signoff: $(BUILD)/6_final.gds views
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -qs "^$$check\b" signoff/pending; then \
+	    echo "OPEN  $$check  (build/signoff/$$check.log)"; \
+	  else \
+	    echo "FAIL  $$check  (build/signoff/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
