@@ -5,10 +5,14 @@
 include = "signoff/epc_engine.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial build is judged with -D build=FOLDER.
+[vars]
+build = "build/epc_engine"
+
 [files]
-synth = "build/epc_engine/1_synth.v"
-def   = "build/epc_engine/5_route.def"
-gds   = "build/epc_engine/6_final.gds"
+synth = "$build/1_synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
