@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: final gds views signoff check-final check-slvt check-outline \
-        check-pass-through check-taps check-route check-xstate check-latency
+        check-pass-through check-taps check-route check-scan check-xstate check-latency
 
 PYTHON_EXE  ?= python3
 VIEWS_DIR   := $(BUILD)/views
@@ -101,11 +101,17 @@ check-taps: $(BUILD)/6_final.def $(CHECK_SOURCES)
 check-route: $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt $(CHECK_SOURCES)
 	@$(call target_check,check_route,$<,$(BUILD)/reports/5_route_route.txt)
 
+# Simulations of the RTL and of the routed netlist.
+SIM_CHECKS := CHECK_DIR=build/signoff/checks SIM_CPUS=$(CPUS)
+
+check-scan: $(BUILD)/5_route.v
+	$(SIM_CHECKS) scripts/check_scan.sh $< $(BUILD)/reports/scan_chains.txt
+
 check-xstate:
-	scripts/check_xstate.sh
+	$(SIM_CHECKS) scripts/check_xstate.sh
 
 check-latency:
-	scripts/check_latency.sh
+	$(SIM_CHECKS) scripts/check_latency.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -114,7 +120,7 @@ check-latency:
 # check that signoff/pending lists under its target name counts as open.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS   := check-final check-slvt check-outline check-pass-through check-taps \
-                check-route eqcheck check-xstate check-latency
+                check-route eqcheck check-scan check-xstate check-latency
 
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p build/signoff
