@@ -28,7 +28,7 @@ Core clock                    ``clk_core``, 714 ps (1.4 GHz)
 Register clock                ``clk_cfg``, 4.0 ns (250 MHz), asynchronous
 Modes                         ``func``, ``shift`` (both clocks 10 ns)
 Resets                        ``rst_core_n``, ``rst_cfg_n``, active low
-Sizing parameter              ``LANES``, default 8, accepted 4 to 10
+Sizing parameter              ``LANES``, default 10, accepted 4 to 10
 Throughput figure             ``FIGURE sustained_pct <value>``
 ============================  ==============================================
 
@@ -533,3 +533,150 @@ takes ``tile_start``, ``tile_done``, ``rec_inc``, ``stalls``, ``busy``,
 Wrappers: ``epc_sram_256x64`` (clock gate and macro), ``epc_clock_gate``
 (the kit's ICG cell, test enable on ``scan_en``), ``epc_sync`` (two-flop
 synchronizer) and ``epc_reset_sync``.
+
+11 Timing budget
+================
+
+At 714 ps the budget of one stage at the slow corner (SS, 0.63 V, 100 C)
+is derived in the table below.
+
+==================================  ==========
+Item                                ps
+==================================  ==========
+Period                              714
+Setup uncertainty                   -21
+5% late derate on the path          about -35
+SDFH clock to output                about -79
+Setup of the capturing flop         about -24
+Left for logic and wire             about 555
+==================================  ==========
+
+A loaded LVT gate takes about 45 ps, so a stage holds about 12 logic
+levels. The SRAM read takes 218 ps, or 240 ps with the 10% derate of its
+typical-only view, so its data is registered next to the macros before the
+crossbar, and every figure through a macro is an estimate. The crossbar
+has a whole cycle for an 8-to-1 word select, an 8-to-1 byte select and the
+wire from the bank channels to the lane. The arbiter loop holds only the
+winner search, the address compare, the grant and the head advance,
+because requests are decoded a cycle ahead. The peak search takes three
+cycles and the divide one quotient bit a stage.
+
+An input has 714 - 290 - 21 = about 400 ps from pin to flop, and every
+stream input goes straight into a flop. Every output with a budget comes
+from a flop, and the stream readies and ``res_tvalid`` pass one AND gate
+with the reset pin.
+
+12 Sizing
+=========
+
+``LANES`` was set after the first synthesis to the value, within 4 to 10,
+whose placed cell count comes nearest 82,000 among the values at which the
+workload reaches 55% of peak. The runs below decided it (runs/, the
+lanes-sizing record).
+
+=====  ===========  ===========  ================
+LANES  Synthesized  Placed       sustained_pct
+=====  ===========  ===========  ================
+8      52,144       65,095       76.30
+9      57,103       70,691       64.87
+10     61,312       76,120       61.98
+=====  ===========  ===========  ================
+
+``LANES`` is 10. The placed design holds about 76,000 cells, about 6,000
+short of 82,000, and nothing was added or removed to close the gap. Fewer
+lanes give fewer cells, so values under 8 were not run. With ten lanes a
+round of samples spans two sites at times, which the continuous dealing of
+section 10.1 absorbs.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The core holds the synthesized cells and macros at 56% utilization and is
+1.5 times as wide as it is high. At ``LANES`` = 10 the synthesized cells
+take 9,654 um2 and the 18 macros 12,640 um2 (16.72 x 42.0 um each), 22,038
+um2 in all, so the core is 39,354 um2. Rounded to whole row pairs, it is
+243.000 x 162.000 um, and the die with its margins is 246.240 x 164.160
+um. Placement, scan and repair bring the utilization to about 61%.
+
+13.2 Regions
+------------
+
+The regions run from west to east in the order of the data flow, as the
+table below lists.
+
+====================  =========  ===============================================
+Region                Width      Contents
+====================  =========  ===============================================
+West strip            32 um      pixel and edge pins, tile loader, edge queue
+                                 with its two SRAMs stacked at the west edge
+Bank rows             174 um     four bank pairs along the north edge and four
+                                 along the south edge, each row 6 um in from
+                                 the edge
+Lane corridor         66 um high between the bank rows, the arbiter cluster
+                                 (about 33 um) at its centre and the lanes'
+                                 slices under and over the pairs
+East strip            37 um      edge fit, result packer, register port and
+                                 bridge, result, register and test pins
+====================  =========  ===============================================
+
+Pair j holds A_j and B_j with their pin edges facing a 10 um channel. In
+the north row A_j is mirrored (MY) and B_j is as drawn (R0). In the south
+row A_j is turned (R180) and B_j is flipped (MX), so every read port, in
+the lowest 18 um of the pin edge, faces the corridor. The channel holds the
+pair's read-data registers at the height of their ``rd_out`` pins. Rows in
+the channels are shorter than 14 um, so the floorplan script gives every
+row segment without a tap one at its west end.
+
+13.3 Slices
+-----------
+
+The lanes' datapath registers (request head, crossbar selects, pixel
+register, interpolation stages and output FIFO) are placed by script in
+bit-ordered columns beside the bank read ports before the rest of the
+logic, lane i beside pair i mod 8, and are then fixed. The pass-through
+stages are placed under their pins. The floorplan check holds every
+scripted register to within 1 um of its site after routing.
+
+13.4 Pins
+---------
+
+Pins are placed from the committed pin order file (flow/epc_engine.pins),
+group by group around anchors on their edge: the pixel stream north of the
+edge queue and the edge stream south of it on the west edge, with the core
+clock between them; the register port, the result stream and the test
+ports on the east edge; ``pt_in`` on the south edge and ``pt_out`` on the
+north edge at the same x offsets and in the same bit order, on M5 at two
+tracks, starting just east of the arbiter cluster.
+
+14 Clocks and test
+==================
+
+The core clock enters at the middle of the west edge, between the two
+edge-queue SRAMs. Clock gates are inferred by synthesis on every register
+group with an enable, and the SRAM clocks are gated by their chip enables
+in the wrapper. The tree is built after placement with the SRAMs on the
+register tree. ``clk_cfg`` enters on the east edge and clocks only the
+register port, the register file and the register side of the bridge.
+
+Every flop except those of the reset synchronizers is swapped for a scan
+flop after the floorplan. After a first global placement the flops are
+stitched by location into 32 chains of at most 500 flops, ``scan_in[i]``
+to ``scan_out[i]``, with the ``clk_cfg`` flops on chains 30 and 31. The
+kit's scan flop has only an inverted output, so chains invert, and the
+shift check counts the inversions of each chain. Clock gates take
+``scan_en`` on their test enable.
+
+15 Power
+========
+
+Cell rails run on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um and
+on M7 at 21.6 um, and a mesh on M8 and M9 at 10 um carries no signal.
+Macro grids join the SRAMs' M4 supply pins to M5. The supply is fed at
+power bumps on M9 that stand 50 um apart for each rail, VDD and VSS
+interleaved, each bump modelled as feed points over its pad. The static
+drop must stay within 3% per rail (21 mV at the typical corner's 0.7 V).
+The kit's Liberty charges a clocked SRAM 2.69 pJ a cycle (3.8 mW at 1.4
+GHz), which covers the 3 mW that the requirements take for an active SRAM.
