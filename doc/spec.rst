@@ -596,8 +596,8 @@ section 10.1 absorbs.
 
 The core holds the synthesized cells and macros at 56% utilization and is
 1.5 times as wide as it is high. At ``LANES`` = 10 the synthesized cells
-take 9,654 um2 and the 18 macros 12,640 um2 (16.72 x 42.0 um each), 22,038
-um2 in all, so the core is 39,354 um2. Rounded to whole row pairs, it is
+take 9,398 um2 and the 18 macros 12,640 um2 (16.72 x 42.0 um each), 22,038
+um2 in all, so the core is 39,353 um2. Rounded to whole row pairs, it is
 243.000 x 162.000 um, and the die with its margins is 246.240 x 164.160
 um. Placement, scan and repair bring the utilization to about 61%.
 
