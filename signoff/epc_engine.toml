@@ -116,87 +116,186 @@ reason = "the status copy stays still until the register side acknowledges the p
 # the VDD squares), as the floorplan writes them for this outline.
 [power]
 sources.VDD = [
-  ["M9", 18.620, 11.150],
-  ["M9", 18.620, 17.150],
-  ["M9", 18.620, 23.150],
-  ["M9", 68.620, 11.150],
-  ["M9", 68.620, 17.150],
-  ["M9", 68.620, 23.150],
-  ["M9", 118.620, 11.150],
-  ["M9", 118.620, 17.150],
-  ["M9", 118.620, 23.150],
-  ["M9", 168.620, 11.150],
-  ["M9", 168.620, 17.150],
-  ["M9", 168.620, 23.150],
-  ["M9", 218.620, 11.150],
-  ["M9", 218.620, 17.150],
-  ["M9", 218.620, 23.150],
-  ["M9", 18.620, 61.150],
-  ["M9", 18.620, 67.150],
-  ["M9", 18.620, 73.150],
-  ["M9", 68.620, 61.150],
-  ["M9", 68.620, 67.150],
-  ["M9", 68.620, 73.150],
-  ["M9", 118.620, 61.150],
-  ["M9", 118.620, 67.150],
-  ["M9", 118.620, 73.150],
-  ["M9", 168.620, 61.150],
-  ["M9", 168.620, 67.150],
-  ["M9", 168.620, 73.150],
-  ["M9", 218.620, 61.150],
-  ["M9", 218.620, 67.150],
-  ["M9", 218.620, 73.150],
-  ["M9", 18.620, 111.150],
-  ["M9", 18.620, 117.150],
-  ["M9", 18.620, 123.150],
-  ["M9", 68.620, 111.150],
-  ["M9", 68.620, 117.150],
-  ["M9", 68.620, 123.150],
-  ["M9", 118.620, 111.150],
-  ["M9", 118.620, 117.150],
-  ["M9", 118.620, 123.150],
-  ["M9", 168.620, 111.150],
-  ["M9", 168.620, 117.150],
-  ["M9", 168.620, 123.150],
-  ["M9", 218.620, 111.150],
-  ["M9", 218.620, 117.150],
-  ["M9", 218.620, 123.150]
+  ["M9", 18.620, 13.580],
+  ["M9", 18.620, 19.580],
+  ["M9", 18.620, 25.580],
+  ["M9", 8.620, 13.580],
+  ["M9", 8.620, 19.580],
+  ["M9", 8.620, 25.580],
+  ["M9", 68.620, 13.580],
+  ["M9", 68.620, 19.580],
+  ["M9", 68.620, 25.580],
+  ["M9", 58.620, 13.580],
+  ["M9", 58.620, 19.580],
+  ["M9", 58.620, 25.580],
+  ["M9", 118.620, 13.580],
+  ["M9", 118.620, 19.580],
+  ["M9", 118.620, 25.580],
+  ["M9", 108.620, 13.580],
+  ["M9", 108.620, 19.580],
+  ["M9", 108.620, 25.580],
+  ["M9", 168.620, 13.580],
+  ["M9", 168.620, 19.580],
+  ["M9", 168.620, 25.580],
+  ["M9", 158.620, 13.580],
+  ["M9", 158.620, 19.580],
+  ["M9", 158.620, 25.580],
+  ["M9", 218.620, 13.580],
+  ["M9", 218.620, 19.580],
+  ["M9", 218.620, 25.580],
+  ["M9", 208.620, 13.580],
+  ["M9", 208.620, 19.580],
+  ["M9", 208.620, 25.580],
+  ["M9", 18.620, 63.580],
+  ["M9", 18.620, 69.580],
+  ["M9", 18.620, 75.580],
+  ["M9", 8.620, 63.580],
+  ["M9", 8.620, 69.580],
+  ["M9", 8.620, 75.580],
+  ["M9", 68.620, 63.580],
+  ["M9", 68.620, 69.580],
+  ["M9", 68.620, 75.580],
+  ["M9", 58.620, 63.580],
+  ["M9", 58.620, 69.580],
+  ["M9", 58.620, 75.580],
+  ["M9", 118.620, 63.580],
+  ["M9", 118.620, 69.580],
+  ["M9", 118.620, 75.580],
+  ["M9", 108.620, 63.580],
+  ["M9", 108.620, 69.580],
+  ["M9", 108.620, 75.580],
+  ["M9", 168.620, 63.580],
+  ["M9", 168.620, 69.580],
+  ["M9", 168.620, 75.580],
+  ["M9", 158.620, 63.580],
+  ["M9", 158.620, 69.580],
+  ["M9", 158.620, 75.580],
+  ["M9", 218.620, 63.580],
+  ["M9", 218.620, 69.580],
+  ["M9", 218.620, 75.580],
+  ["M9", 208.620, 63.580],
+  ["M9", 208.620, 69.580],
+  ["M9", 208.620, 75.580],
+  ["M9", 18.620, 113.580],
+  ["M9", 18.620, 119.580],
+  ["M9", 18.620, 125.580],
+  ["M9", 8.620, 113.580],
+  ["M9", 8.620, 119.580],
+  ["M9", 8.620, 125.580],
+  ["M9", 68.620, 113.580],
+  ["M9", 68.620, 119.580],
+  ["M9", 68.620, 125.580],
+  ["M9", 58.620, 113.580],
+  ["M9", 58.620, 119.580],
+  ["M9", 58.620, 125.580],
+  ["M9", 118.620, 113.580],
+  ["M9", 118.620, 119.580],
+  ["M9", 118.620, 125.580],
+  ["M9", 108.620, 113.580],
+  ["M9", 108.620, 119.580],
+  ["M9", 108.620, 125.580],
+  ["M9", 168.620, 113.580],
+  ["M9", 168.620, 119.580],
+  ["M9", 168.620, 125.580],
+  ["M9", 158.620, 113.580],
+  ["M9", 158.620, 119.580],
+  ["M9", 158.620, 125.580],
+  ["M9", 218.620, 113.580],
+  ["M9", 218.620, 119.580],
+  ["M9", 218.620, 125.580],
+  ["M9", 208.620, 113.580],
+  ["M9", 208.620, 119.580],
+  ["M9", 208.620, 125.580]
 ]
 sources.VSS = [
-  ["M9", 43.620, 36.150],
-  ["M9", 43.620, 42.150],
-  ["M9", 43.620, 48.150],
-  ["M9", 93.620, 36.150],
-  ["M9", 93.620, 42.150],
-  ["M9", 93.620, 48.150],
-  ["M9", 143.620, 36.150],
-  ["M9", 143.620, 42.150],
-  ["M9", 143.620, 48.150],
-  ["M9", 193.620, 36.150],
-  ["M9", 193.620, 42.150],
-  ["M9", 193.620, 48.150],
-  ["M9", 43.620, 86.150],
-  ["M9", 43.620, 92.150],
-  ["M9", 43.620, 98.150],
-  ["M9", 93.620, 86.150],
-  ["M9", 93.620, 92.150],
-  ["M9", 93.620, 98.150],
-  ["M9", 143.620, 86.150],
-  ["M9", 143.620, 92.150],
-  ["M9", 143.620, 98.150],
-  ["M9", 193.620, 86.150],
-  ["M9", 193.620, 92.150],
-  ["M9", 193.620, 98.150],
-  ["M9", 43.620, 136.150],
-  ["M9", 43.620, 142.150],
-  ["M9", 43.620, 148.150],
-  ["M9", 93.620, 136.150],
-  ["M9", 93.620, 142.150],
-  ["M9", 93.620, 148.150],
-  ["M9", 143.620, 136.150],
-  ["M9", 143.620, 142.150],
-  ["M9", 143.620, 148.150],
-  ["M9", 193.620, 136.150],
-  ["M9", 193.620, 142.150],
-  ["M9", 193.620, 148.150]
+  ["M9", 43.620, 38.580],
+  ["M9", 43.620, 44.580],
+  ["M9", 43.620, 50.580],
+  ["M9", 33.620, 38.580],
+  ["M9", 33.620, 44.580],
+  ["M9", 33.620, 50.580],
+  ["M9", 93.620, 38.580],
+  ["M9", 93.620, 44.580],
+  ["M9", 93.620, 50.580],
+  ["M9", 83.620, 38.580],
+  ["M9", 83.620, 44.580],
+  ["M9", 83.620, 50.580],
+  ["M9", 143.620, 38.580],
+  ["M9", 143.620, 44.580],
+  ["M9", 143.620, 50.580],
+  ["M9", 133.620, 38.580],
+  ["M9", 133.620, 44.580],
+  ["M9", 133.620, 50.580],
+  ["M9", 193.620, 38.580],
+  ["M9", 193.620, 44.580],
+  ["M9", 193.620, 50.580],
+  ["M9", 183.620, 38.580],
+  ["M9", 183.620, 44.580],
+  ["M9", 183.620, 50.580],
+  ["M9", 243.620, 38.580],
+  ["M9", 243.620, 44.580],
+  ["M9", 243.620, 50.580],
+  ["M9", 233.620, 38.580],
+  ["M9", 233.620, 44.580],
+  ["M9", 233.620, 50.580],
+  ["M9", 43.620, 88.580],
+  ["M9", 43.620, 94.580],
+  ["M9", 43.620, 100.580],
+  ["M9", 33.620, 88.580],
+  ["M9", 33.620, 94.580],
+  ["M9", 33.620, 100.580],
+  ["M9", 93.620, 88.580],
+  ["M9", 93.620, 94.580],
+  ["M9", 93.620, 100.580],
+  ["M9", 83.620, 88.580],
+  ["M9", 83.620, 94.580],
+  ["M9", 83.620, 100.580],
+  ["M9", 143.620, 88.580],
+  ["M9", 143.620, 94.580],
+  ["M9", 143.620, 100.580],
+  ["M9", 133.620, 88.580],
+  ["M9", 133.620, 94.580],
+  ["M9", 133.620, 100.580],
+  ["M9", 193.620, 88.580],
+  ["M9", 193.620, 94.580],
+  ["M9", 193.620, 100.580],
+  ["M9", 183.620, 88.580],
+  ["M9", 183.620, 94.580],
+  ["M9", 183.620, 100.580],
+  ["M9", 243.620, 88.580],
+  ["M9", 243.620, 94.580],
+  ["M9", 243.620, 100.580],
+  ["M9", 233.620, 88.580],
+  ["M9", 233.620, 94.580],
+  ["M9", 233.620, 100.580],
+  ["M9", 43.620, 138.580],
+  ["M9", 43.620, 144.580],
+  ["M9", 43.620, 150.580],
+  ["M9", 33.620, 138.580],
+  ["M9", 33.620, 144.580],
+  ["M9", 33.620, 150.580],
+  ["M9", 93.620, 138.580],
+  ["M9", 93.620, 144.580],
+  ["M9", 93.620, 150.580],
+  ["M9", 83.620, 138.580],
+  ["M9", 83.620, 144.580],
+  ["M9", 83.620, 150.580],
+  ["M9", 143.620, 138.580],
+  ["M9", 143.620, 144.580],
+  ["M9", 143.620, 150.580],
+  ["M9", 133.620, 138.580],
+  ["M9", 133.620, 144.580],
+  ["M9", 133.620, 150.580],
+  ["M9", 193.620, 138.580],
+  ["M9", 193.620, 144.580],
+  ["M9", 193.620, 150.580],
+  ["M9", 183.620, 138.580],
+  ["M9", 183.620, 144.580],
+  ["M9", 183.620, 150.580],
+  ["M9", 243.620, 138.580],
+  ["M9", 243.620, 144.580],
+  ["M9", 243.620, 150.580],
+  ["M9", 233.620, 138.580],
+  ["M9", 233.620, 144.580],
+  ["M9", 233.620, 150.580]
 ]
