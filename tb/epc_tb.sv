@@ -305,6 +305,7 @@ module epc_tb;
   bit          expected_descriptor_end [$];
   int          expected_list [$];
   int          list_records_seen [int];
+  longint      first_record_cycle [int];
   longint      last_record_cycle = 0;
   bit          res_ready_override = 0;
   bit          res_ready_value = 0;
@@ -338,6 +339,9 @@ module epc_tb;
                          expected_list[0], list_records_seen[expected_list[0]],
                          record_text(expected_record[0]), expected_last[0],
                          record_text(res_tdata), res_tlast));
+        end
+        if (list_records_seen[expected_list[0]] == 0) begin
+          first_record_cycle[expected_list[0]] = core_cycle;
         end
         list_records_seen[expected_list[0]]++;
         if (expected_last[0]) begin
@@ -788,6 +792,55 @@ module epc_tb;
     check_core_outputs_low("core reset");
   endtask
 
+  // The core's synchronizer releases at the second clk_core edge after
+  // rst_core_n rises, and the readies of the empty core rise at the third.
+  int core_releases = 0;
+
+  initial begin
+    forever begin
+      @(posedge rst_core_n);
+      for (int edge_count = 1; edge_count <= 3 && rst_core_n; edge_count++) begin
+        @(posedge clk_core);
+        #0.050;
+        if (!rst_core_n) begin
+          break;
+        end
+        if (edge_count < 3 && (pix_tready || edge_tready)) begin
+          fail($sformatf("pix_tready %b edge_tready %b at clk_core edge %0d after the core reset ended",
+                         pix_tready, edge_tready, edge_count));
+        end
+        if (edge_count == 3) begin
+          core_releases++;
+          if (!pix_tready || !edge_tready) begin
+            fail($sformatf("pix_tready %b edge_tready %b, not both high, at the third clk_core edge after the core reset ended",
+                           pix_tready, edge_tready));
+          end
+        end
+      end
+    end
+  end
+
+  // The register side's synchronizer releases at the second clk_cfg edge
+  // after rst_cfg_n rises, so no acknowledge can come before.
+  int cfg_releases = 0;
+
+  initial begin
+    forever begin
+      @(posedge rst_cfg_n);
+      for (int edge_count = 1; edge_count <= 2 && rst_cfg_n; edge_count++) begin
+        @(posedge clk_cfg);
+        #0.050;
+        if (!rst_cfg_n) begin
+          break;
+        end
+        if (cfg_ack) begin
+          fail($sformatf("cfg_ack at clk_cfg edge %0d after the register reset ended", edge_count));
+        end
+        cfg_releases += (edge_count == 2);
+      end
+    end
+  end
+
   task automatic core_reset_release();
     @(posedge clk_core);
     #(core_period * 0.3);
@@ -1210,7 +1263,8 @@ module epc_tb;
     logic [63:0] list [$];
     logic [63:0] border [$];
     int clipped;
-    int records_before;
+    int rate_list;
+    longint rate_cycles;
 
     tile = layout_tile(4, 2, shapes);
     start_up();
@@ -1253,9 +1307,27 @@ module epc_tb;
     void'(send_list(list, tile, core_config));
 
     wait_drained();
+
+    // A run of empty descriptors, queued ahead of its tile, is walked and
+    // passed through the fit at one a cycle.
+    list.delete();
+    for (int n = 0; n < 48; n++) begin
+      list.push_back(make_descriptor(int'($urandom_range(2047, 0)), int'($urandom_range(2047, 0)),
+                                     n % 8, int'($urandom_range(4095, 0)), n % 16, new_edge_id(), 1'b1));
+    end
+    rate_list = send_list(list, tile, core_config);
+    wait_core_cycles(200);
+    send_tile(tile);
+    wait_drained();
+    rate_cycles = last_record_cycle - first_record_cycle[rate_list] + 1;
+    $display("empty clip: %0d empty records in %0d cycles", list.size(), rate_cycles);
+    if (rate_cycles * 4 > list.size() * 5) begin
+      fail($sformatf("%0d empty records took %0d cycles, fewer than 0.8 a cycle", list.size(), rate_cycles));
+    end
+
     check_quiet_status(1'b0);
-    if (lists_done != 3) begin
-      fail($sformatf("%0d lists completed, expected 3", lists_done));
+    if (lists_done != 4) begin
+      fail($sformatf("%0d lists completed, expected 4", lists_done));
     end
     if (clipped < 10) begin
       fail($sformatf("only %0d clipped sites in the border list", clipped));
@@ -2051,6 +2123,9 @@ module epc_tb;
              test_name, seed, total_records, pt_checks, poll_reads);
     if (pt_checks == 0) begin
       fail("the pass-through was never checked");
+    end
+    if (core_releases == 0 || cfg_releases == 0) begin
+      fail("the release of a reset was never checked");
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
