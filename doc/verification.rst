@@ -66,9 +66,10 @@ Run                                    Covers                                   
 ``+test=backpressure +seed=12``        pauses of up to 300 cycles on the pixel and  4.1, 4.2,  L5
                                        edge streams and up to 400 on the result     4.7
                                        stream, one hold of 1500 cycles
-``+test=empty_clip +seed=13``          an empty tile between two full ones, an      4.4, 4.6   L1
-                                       empty descriptor inside a list, clipping
-                                       at every border and walks off the tile
+``+test=empty_clip +seed=13``          an empty tile between two full ones, an      4.4, 4.6,  L1
+                                       empty descriptor inside a list, clipping     10.1
+                                       at every border and walks off the tile, a
+                                       list of 48 empty descriptors
 ``+test=fit_cases +seed=14``           flat profile, ramps, peak at either end,     5          L2, O4
                                        equal neighbours, below and at the minimum
                                        gradient, at and over the tolerance,
@@ -113,6 +114,11 @@ in every cycle, resets included
 after ``rst_core_n`` falls and at every edge while it is low
 ``cfg_ack`` low 10 ps after ``rst_cfg_n`` falls and while it    6.1
 is low
+``pix_tready`` and ``edge_tready`` low at the first two         6.1
+``clk_core`` edges after ``rst_core_n`` rises, both high at
+the third
+``cfg_ack`` low at the first two ``clk_cfg`` edges after        6.1
+``rst_cfg_n`` rises
 ``res_tvalid``, ``res_tdata`` and ``res_tlast`` held until the  4.7
 record is taken
 no record beyond the model's, none missing at the end           2.4, 4.7
@@ -135,6 +141,13 @@ A status read that overlaps a reset of either domain restarts the
 monotonic checks, because a reset clears the counters or the copy.
 RECORDS and TILES count from the last core reset, as the bench does.
 
+The edge counts after a reset ends are those of the interface document,
+section 6. Each reset is released through a two-flop synchronizer, so the
+logic behind it still sees the reset at the first two edges, and the
+registered readies of the empty core rise at the third ``clk_core`` edge.
+Every run releases both resets at its start, and a run in which neither
+release was checked fails.
+
 4 Figures used by the checks
 ============================
 
@@ -156,6 +169,13 @@ placed where the bias stays within 3/64 pixel: on a pixel point along an
 axis normal, and at fractions (4, 12) sixteenths for normals (1, 1) and
 (-1, -1), (4, 4) for (1, -1) and (-1, 1).
 
+The empty-clip run ends with a list of 48 empty descriptors, which is
+queued before its tile arrives. The walk takes one descriptor a cycle and
+the fit passes an empty site a cycle (specification, section 10.1), so
+the 48 records must leave at 0.8 a cycle or faster, counted from the
+first record to the last with ``res_tready`` held high. A walk that loses
+a cycle between descriptors gives one record in two cycles.
+
 The fit run counts from the model's own fit how often each case was
 reached, and fails if any count is zero. The table-change run fails if
 fewer than 70% of its sites give different records under the two
@@ -168,13 +188,171 @@ in which two samples need different words of one bank and STALLS steps.
 ``tb/epc_xcheck_tb.sv`` is a short bench of its own that holds both resets
 for eight ``clk_cfg`` cycles with the clocks running, releases them, reads
 STATUS and offers 16 pixel beats and two descriptors. From the eighth
-``clk_cfg`` cycle of the reset on, at every edge of either clock, ``pix_tready``,
-``edge_tready``, ``res_tvalid``, ``res_tlast`` and ``cfg_ack`` must be
-known. It runs in the four-state simulator (see tools/), not in the
-sign-off bench.
+``clk_cfg`` cycle of the reset on, at every edge of either clock,
+``pix_tready``, ``edge_tready``, ``res_tvalid``, ``res_tlast`` and ``cfg_ack``
+must be known.
 
-6 Not covered
-=============
+``scripts/check_xstate.sh`` runs it in the four-state simulator (see
+tools/) on the RTL of ``design.json`` with the models of ``tb/models``:
+the SRAM macro, the clock gate and the AND-OR cell of the reset
+synchronizer's test bypass. The check passes only when the simulator
+exits with status 0 and prints ``XCHECK PASS``. It passed on the committed
+RTL with 407 samples. On a copy of the RTL in which the tile loader's half
+states had lost their reset (``tests/cases/xstate_half_states_unreset.patch``)
+it failed, with ``pix_tready`` unknown in 384 of the 407 samples.
+
+6 Profile latency
+=================
+
+The specification limits the time from a profile's last bank grant to the
+first cycle of its record with ``res_tvalid`` to 26 ``clk_core`` cycles
+without contention. ``tb/epc_latency_tb.sv`` measures it in a bench of its
+own, which reads the arbiter's grant (``dut.u_bank_arbiter.grant``) by its
+hierarchical name. Tiles of a bright square on a dark field are streamed
+as fast as the halves are freed, and 16 sites, two in each direction,
+are sent as lists of one descriptor each. A site is sent only after the
+record of the previous one has left, with ``res_tready`` held high, so no
+other samples share its rounds or its banks. Both signals are read at the
+edge that ends their cycle, so a grant in cycle 0 and a record valid in
+cycle 21 count as 21 cycles.
+
+``scripts/check_latency.sh`` runs the bench in the simulator and prints
+``FIGURE latency_cycles N``, the worst of the 16 sites. It fails if any
+site exceeds the limit, if a record carries the wrong edge or comes
+without a grant before it, or if fewer than 16 sites were measured. The
+option ``--limit`` sets another limit.
+
+The results of the runs are listed in the table below.
+
+===========================  ===========  ===================================
+Run                          Result       Latency
+===========================  ===========  ===================================
+limit 26 (default)           pass         21 cycles for 15 sites, 22 for one
+                                          diagonal (``LANES`` = 10)
+``--limit 20``               fail         worst 22 cycles
+===========================  ===========  ===================================
+
+7 Scan shift
+============
+
+``scripts/check_scan.sh`` shifts patterns through all 32 chains of the
+scan-stitched netlist, by default ``build/epc_engine/5_route.v``, else
+``3_place.v``. ``tb/epc_scan_tb.sv`` holds ``scan_en`` and ``test_mode``
+high and the resets inactive, and clocks ``clk_core`` and ``clk_cfg``
+together at the shift period of 10 ns. Inputs change at the falling edge
+and ``scan_out`` is read after it.
+
+Every chain gets a pattern of 112 bits of its own: a walking one at a
+position set by the chain's index, an alternating run whose phase follows
+the index, and a walking zero. The expected output comes from the chain
+lengths in the flow's ``reports/scan_chains.txt`` alone. The kit's scan
+flop has only QN, so a chain of L flops returns bit n of its pattern at
+the shift edge n + L - 1, inverted when L is odd. A broken link then gives
+unknown bits, a link to another chain or a lost flop moves the walking
+bits, and an inverter in a link flips every bit. The script fails unless
+the report lists 32 chains whose lengths add up to the scan flops of the
+netlist, and it passes only when the simulator exits with status 0 and
+prints ``SCAN PASS`` with all 3,584 bits compared.
+
+The netlist runs in the simulator from X with the kit's cell models and
+without their timing. The kit's models name only the RVT cells, so the
+script makes renamed copies for each threshold flavour that the netlist
+uses, and empty modules for the fill, decap and tap cells, in the output
+folder at run time.
+
+The runs below were made on the netlists of a flow run at ``LANES`` = 8,
+with 12,927 scan flops in chains of 260 to 414, and on the routed netlist
+of a trial at ``LANES`` = 10, with 14,235 in chains of 260 to 458.
+
+==============================================  ========  ====================
+Netlist                                         Result    Time
+==============================================  ========  ====================
+``5_route.v``, 8 lanes                          pass      3.2 s, 1.0 s of it
+                                                          simulation
+``3_place.v``, 8 lanes                          pass      1.9 s
+``5_route.v``, 10 lanes                         pass      3.5 s, 1.4 s of it
+                                                          simulation
+``5_route.v``, 8 lanes, one scan input left     fail      chain 17, 112 bits
+open                                                      unknown
+``5_route.v``, 8 lanes, one link through an     fail      chain 22, 112 bits
+inverter                                                  flipped
+``5_route.v``, 8 lanes, scan inputs of two      fail      101 bits
+flops on different chains exchanged
+==============================================  ========  ====================
+
+8 Failing inputs
+================
+
+``tests/cases/bad_inputs.sh`` repeats one failing case of each of the
+three checks above: the patched RTL, a latency limit of 20 cycles and a
+netlist with the scan input of one flop left open. It passes when all
+three checks fail, as they did.
+
+9 Mutants
+=========
+
+The sign-off mutant check passed its bars on the first bench, at
+``LANES`` = 8, with six survivors. Each was answered either by a test at
+the ports or, where it changes nothing that the ports can show, by the
+reason below. The table lists them with the run that now catches them.
+
+=====================================================  =========================
+Survivor                                               Answer
+=====================================================  =========================
+``u_core_reset_sync.stage1_q`` never reset             release check of
+                                                       section 3, every run
+``list_last_q`` stuck at 1 in the descriptor pop       walk-rate list of the
+                                                       empty-clip run
+lane 6, ``queue_q[45]`` (sample flag of queue entry    register-reset run, at
+1) stuck at 1                                          ``LANES`` = 10
+``fill_select[14]`` stuck at 0 in one placed sample    every run, at
+                                                       ``LANES`` = 10
+lane 6, ``idle`` without its item, queue and head      not visible (reason 1)
+terms
+``placed_write`` of slot 12 with the term of lanes 0   not visible (reason 2)
+to 3 inverted
+=====================================================  =========================
+
+The sample flag of a queue entry and the placed samples of fill value 14
+matter only where a round holds nulls or starts part way into a profile.
+Neither happens at ``LANES`` = 8, where the lanes divide 16. At the
+default of 10 the first mutant was caught in the sign-off run below, and
+a copy of the RTL with the second change failed every bench run.
+
+Reason 1. The drain reads the lanes' idle flags only to free the active
+half. The mutant differs only when lane 6 still holds an ungranted item
+with no grant in the last three cycles while every other lane is idle.
+Every lane takes one item in every round, so lane 6 then has fewer items
+in flight than the others. With no other request its item would be
+granted at once, unless its output credits were spent, and that needs
+more items in flight than any lane can hold. The state cannot be reached.
+A probe of the internal signals found it in no cycle of the twelve bench
+runs, at either lane count.
+
+Reason 2. The inverted term makes the slot's assembly register load in
+rounds where no lane writes it, and skips the load in rounds where one of
+the affected lanes writes it. Such a round reaches slot 15, so it
+completes the profile, which then takes the slot from the round itself.
+When a higher lane loads the slot, the next round reaches slot 15 too, so
+the only stray load before the profile completes falls in that round,
+where the profile takes the register's old value. A list always ends on a
+complete profile, so no profile reads a wrong value.
+
+The sign-off mutant check was run again with the tests above, at
+``LANES`` = 10. It passed, with 27 of 30 mutants over all modules and 20
+of 20 in control logic caught. The three survivors change nothing that
+the ports can show:
+
+- the idle flag of lane 6 (reason 1),
+- ``placed_write`` of slot 13 with the term of lanes 0 to 2 inverted
+  (reason 2),
+- the clock-gate enable of SRAM B3 with ``~rst_n`` inverted. The macro's
+  clock then runs whenever the core is out of reset, and stops in reset
+  while the chip enable is low. Both change only cycles in which the chip
+  enable is low, when the macro neither reads nor writes.
+
+10 Not covered
+==============
 
 The items below are not checked by the bench.
 
@@ -185,3 +363,5 @@ The items below are not checked by the bench.
 - The value read from COMMIT, which the specification does not give.
 - ``res_tdata`` while ``res_tvalid`` is low, and ``scan_out``.
 - Values of ``LANES`` other than the default.
+- Capture through the scan chains. The shift simulation checks only the
+  chains themselves.
