@@ -680,3 +680,12 @@ interleaved, each bump modelled as feed points over its pad. The static
 drop must stay within 3% per rail (21 mV at the typical corner's 0.7 V).
 The kit's Liberty charges a clocked SRAM 2.69 pJ a cycle (3.8 mW at 1.4
 GHz), which covers the 3 mW that the requirements take for an active SRAM.
+
+16 RTL freeze
+=============
+
+The RTL was frozen at commit 2242a6b, with ``LANES`` = 10, and the outline
+with it: a core of 243.000 x 162.000 um in a die of 246.240 x 164.160 um.
+The flow's settings now give that core size instead of deriving it from
+the netlist. A later RTL change needs a reason from a report, a review or
+a failing test.

@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core size stays empty until the outline is frozen at RTL freeze; until
-# then it follows from the netlist and the starting utilization.
+# The outline was frozen with the RTL at 56% utilization of the 10-lane
+# netlist (specification, section 13.1).
 set ::fp(utilization)     0.56
-set ::fp(core_size)       {}
+set ::fp(core_size)       {243.000 162.000}
 set ::fp(aspect)          1.5
 set ::fp(margin_y)        1.08
 set ::fp(margin_x)        1.62

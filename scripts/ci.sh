@@ -30,7 +30,7 @@ step() {
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-step function   signoff run signoff/epc_engine.toml --only lock,design,bench,mutants \
+step function   signoff run signoff/epc_engine.toml --only lock,design,bench,coverage,mutants \
                   --out build/signoff/ci_function -j 4
 step xstate     scripts/check_xstate.sh
 step latency    scripts/check_latency.sh
