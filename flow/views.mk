@@ -98,7 +98,7 @@ check-taps: $(BUILD)/6_final.def $(CHECK_SOURCES)
 	@$(call target_check,check_taps,$<,$(BUILD)/reports/6_final_taps.txt)
 
 # The continuous integration's gate on the routed layout.
-check-route: $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt $(CHECK_SOURCES)
+check-route: $(BUILD)/5_route.def $(CHECK_SOURCES)
 	@$(call target_check,check_route,$<,$(BUILD)/reports/5_route_route.txt)
 
 # Simulations of the RTL and of the routed netlist.
@@ -118,14 +118,17 @@ check-latency:
 # ----------------------------------------------------------------------------
 # The whole sign-off run, then every check of the project's own. A failing
 # check that signoff/pending lists under its target name counts as open.
-SIGNOFF_JOBS ?= 4
-OWN_CHECKS   := check-final check-slvt check-outline check-pass-through check-taps \
-                check-route eqcheck check-scan check-xstate check-latency
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    := check-final check-slvt check-outline check-pass-through check-taps \
+                 check-route eqcheck check-scan check-xstate check-latency
 
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
