@@ -111,7 +111,7 @@ recorded in runs/.
      - An extra address register made the SRAM read one cycle late.
      - minor
      - The winner-address register drives the SRAM directly.
-     - placed timing; hold at the fast corner not yet run
+     - sign-off hold at the fast corner (runs/signoff_first.rst)
    * - B6
      - The arbiter does not fit a 20 um cluster.
      - minor
@@ -120,8 +120,9 @@ recorded in runs/.
    * - B7
      - The power total was wrong and the SRAM power counted twice.
      - minor
-     - About 120 mW planned, SRAM power from its Liberty.
-     - not yet run (sign-off power)
+     - SRAM power from its Liberty, raised by the project's own figure
+       where an active SRAM draws under 3 mW.
+     - sign-off power and IR drop (runs/)
    * - S1
      - The parabola's offset term had the wrong sign, moving every
        asymmetric peak to the wrong side of its sample, and the model
