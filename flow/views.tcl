@@ -2,7 +2,6 @@
 # views.tcl: hand-off views of the final layout, one session each
 # ============================================================================
 
-source flow/config.tcl
 set_thread_count $::env(THREADS)
 set platform $::env(PLATFORM_DIR)
 set results  $::env(RESULTS_DIR)

@@ -96,13 +96,14 @@ if missing:
 # ----------------------------------------------------------------------------
 # Block pins
 # ----------------------------------------------------------------------------
-# The DEF reader puts the ports on the pin datatype alone. A copy on the
-# drawn datatype of each metal lets the decks and the parent's router see
-# them as wire.
+# The platform's layer map puts the ports on datatype 251 alone. A copy on
+# the drawn datatype of each metal lets the decks and the parent's router
+# see them as wire.
+PIN_DATATYPE = 251
 pin_copies = 0
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
-    if info.datatype != 251:
+    if info.datatype != PIN_DATATYPE:
         continue
     shapes = top.shapes(layer_index)
     region = db.Region(shapes)
@@ -116,7 +117,7 @@ for layer_index in layout.layer_indexes():
 # Output
 # ----------------------------------------------------------------------------
 # Nothing may sit above the design's own top cell.
-for index in layout.each_top_cell():
+for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
 
