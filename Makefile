@@ -154,10 +154,10 @@ doc/epc_engine_placed.png: $(BUILD)/3_place.def flow/picture.tcl
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
 	convert $(BUILD)/reports/3_place_full.png -resize 640x -colors 32 -strip $@
 
-# The sign-off configuration ends with its [power] table, which this takes
-# anew from the bump map of the last floorplan.
+# The sign-off configuration ends with the feed points of its [power] table,
+# which this takes anew from the bump map of the last floorplan.
 bumps: $(BUILD)/2_floorplan.def
-	sed -i '/^\[power\]/,$$d' signoff/epc_engine.toml
+	sed -i '/^sources\.VDD/,$$d' signoff/epc_engine.toml
 	cat $(BUILD)/bump_sources.toml >> signoff/epc_engine.toml
 
 clean:

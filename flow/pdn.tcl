@@ -96,7 +96,6 @@ for {set row 0} {$row < $rows} {incr row} {
 close $bump_list
 
 set bump_toml [open $::results/bump_sources.toml w]
-puts $bump_toml "\[power\]"
 foreach net {VDD VSS} {
   puts $bump_toml "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "]\n\]"
 }

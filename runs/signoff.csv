@@ -9,7 +9,7 @@ epc_engine,exceptions,18
 epc_engine,hold_slack_ns,0.006525
 epc_engine,max_delays_ns,14.714
 epc_engine,period_ns,0.714
-epc_engine,power_mw,45.784
+epc_engine,power_mw,70.984
 epc_engine,setup_slack_ns,0.004558
 epc_engine,synth_cells,61294
 epc_engine,timed_endpoints,62369

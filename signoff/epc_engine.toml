@@ -112,9 +112,14 @@ reason = "the status copy stays still until the register side acknowledges the p
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+[power]
+# An active bank SRAM draws about 1.65 mW in the workload by its Liberty,
+# because its clock is gated whenever it is not read. The requirements take
+# each active SRAM at 3 mW, so every SRAM instance gets 1.4 mW more.
+macro_mw.fakeram_256x64 = 1.4
+
 # Feed points under the bumps of each rail (50 um apart, VSS in the middle of
 # the VDD squares), as the floorplan writes them for this outline.
-[power]
 sources.VDD = [
   ["M9", 18.620, 13.580],
   ["M9", 18.620, 19.580],
