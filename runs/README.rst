@@ -30,7 +30,11 @@ lanes10-repair    2026-12-22  a572995  10     place  76,050  +20.3   0.0     \- 
 lanes8-repair     2026-12-22  a572995  8      place  64,887  +21.3   0.0     \-     \-        \-    9,795.1
 lanes9-repair     2026-12-22  a572995  9      place  70,691  +6.9    0.0     \-     \-        \-   10,731.6
 lanes10-final     2026-12-22  03f31dd  10     route  79,269  +3.1    0.0     +6.1   0         0    11,772.5
+signoff-first     2026-12-22  c8fe85e  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
+
+The sign-off run counts placed cells as the sign-off command does, without
+taps and fillers, so its count is lower than the flow's.
 
 The runs at commit a572995 give LANES from make, on RTL whose default was
 still 8. The margin and repair runs used trial copies of the placement
@@ -56,4 +60,6 @@ Record                    Runs
 ``lanes10-margin.rst``    lanes10-margin
 ``lanes10-repair.rst``    lanes10-route, lanes10-repair, lanes8-repair,
                           lanes9-repair, lanes10-final
+``signoff_first.rst``     signoff-first
+``sram_power.rst``        power and drop of signoff-first, SRAMs at 3 mW
 ========================  =============================================
