@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: final gds views signoff check-final check-slvt check-outline \
-        check-pass-through check-taps check-route check-scan check-xstate check-latency
+        check-pass-through check-taps check-route check-scan check-xstate check-latency \
+        report-clock-tree
 
 PYTHON_EXE  ?= python3
 VIEWS_DIR   := $(BUILD)/views
@@ -100,6 +101,13 @@ check-taps: $(BUILD)/6_final.def $(CHECK_SOURCES)
 # The continuous integration's gate on the routed layout.
 check-route: $(BUILD)/5_route.def $(CHECK_SOURCES)
 	@$(call target_check,check_route,$<,$(BUILD)/reports/5_route_route.txt)
+
+# Clock trees of the routed layout, or of another DEF given as CLOCK_TREE_DEF
+# (4_cts.def). The DEF is read as it stands and never rebuilt.
+CLOCK_TREE_DEF ?= $(BUILD)/6_final.def
+
+report-clock-tree: scripts/report_clock_tree.tcl $(CHECK_SOURCES)
+	@$(call target_check,report_clock_tree,$(CLOCK_TREE_DEF),$(BUILD)/reports/$(basename $(notdir $(CLOCK_TREE_DEF)))_clock_tree.txt)
 
 # Simulations of the RTL and of the routed netlist.
 SIM_CHECKS := CHECK_DIR=build/signoff/checks SIM_CPUS=$(CPUS)
