@@ -62,4 +62,5 @@ Record                    Runs
                           lanes9-repair, lanes10-final
 ``signoff_first.rst``     signoff-first
 ``sram_power.rst``        power and drop of signoff-first, SRAMs at 3 mW
+``clock_tree.rst``        clock trees of signoff-first, measured
 ========================  =============================================
