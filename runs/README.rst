@@ -31,6 +31,7 @@ lanes8-repair     2026-12-22  a572995  8      place  64,887  +21.3   0.0     \- 
 lanes9-repair     2026-12-22  a572995  9      place  70,691  +6.9    0.0     \-     \-        \-   10,731.6
 lanes10-final     2026-12-22  03f31dd  10     route  79,269  +3.1    0.0     +6.1   0         0    11,772.5
 signoff-first     2026-12-22  c8fe85e  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
+signoff-second    2026-12-22  b0921fe  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off run counts placed cells as the sign-off command does, without
@@ -63,4 +64,5 @@ Record                    Runs
 ``signoff_first.rst``     signoff-first
 ``sram_power.rst``        power and drop of signoff-first, SRAMs at 3 mW
 ``clock_tree.rst``        clock trees of signoff-first, measured
+``signoff_second.rst``    signoff-second
 ========================  =============================================

@@ -7,14 +7,14 @@ Sign-off verdict
 =======================
 
 The lines below close the last whole run described in
-runs/signoff_first.rst, followed by the project's own checks that ``make
+runs/signoff_second.rst, followed by the project's own checks that ``make
 signoff`` runs after it.
 
 ::
 
   figures: bench_cycles=2277 bench_sustained_pct=61.98 synth_cells=61294
     die_area_um2=40423 core_area_um2=39366 cell_area_um2=11598
-    wire_length_um=8.4911e+05 power_mw=45.784 period_ns=0.714
+    wire_length_um=8.4911e+05 power_mw=70.984 period_ns=0.714
     setup_slack_ns=0.004558 hold_slack_ns=0.006525
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS epc_engine: 29 passed; not applicable: frozen, antenna,
