@@ -71,3 +71,10 @@ min = 55
 [[goal]]
 figure = "macro_area_um2"
 min = 12300
+
+# Outline frozen with the RTL: a die of 246.24 x 164.16 um (width 1.5 times
+# height), whose core holds the 10-lane netlist and the macros at the
+# starting utilization of 56%.
+[[goal]]
+figure = "die_area_um2"
+max = 40423
