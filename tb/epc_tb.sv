@@ -43,11 +43,16 @@ module epc_tb;
   // ===========================================================================
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
 
+  // Both resets fall before the first clock edge. An initial low level gives
+  // the asynchronous clears no edge, so from a random start state the
+  // synchronizers would keep their start values until the first clock edge.
   initial begin
     #0.001;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
     fork
       forever #(core_period / 2.0) clk_core = ~clk_core;
       begin
