@@ -12,6 +12,8 @@ SIM_PLUSARGS ?=
 SIM_LOG      ?= /dev/stdout
 SIM_THREADS  ?= 3
 SIM_SEED     ?= 1
+SIM_START    ?=
+SIM_DUT      ?= epc_engine
 
 # ----------------------------------------------------------------------------
 # Simulator
@@ -21,6 +23,12 @@ SIM_OPTIONS := --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
 # Gate-level runs start from X and take no delays from the cell models.
 NETLIST_OPTIONS := -nospecify
+
+# SIM_START runs the design under test in two states from a start of 0, 1
+# or random:N. Left empty, everything starts at X.
+ifneq ($(SIM_START),)
+SIM_OPTIONS += --two-state=$(SIM_START) --two-state-module $(SIM_DUT)
+endif
 
 # ----------------------------------------------------------------------------
 # Runs
