@@ -912,6 +912,26 @@ module epc_tb;
   end
 
   // ===========================================================================
+  // SRAM clock gates
+  // ===========================================================================
+  // The core reset holds every SRAM clock gate open until its synchronizer
+  // releases at the second clk_core edge after rst_core_n rises. The macro
+  // model takes a clock edge without its chip enable only in that window.
+  int gate_release_edges = 0;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fakeram_256x64_pkg::gates_open <= 1'b1;
+      gate_release_edges = 0;
+    end else if (fakeram_256x64_pkg::gates_open) begin
+      gate_release_edges++;
+      if (gate_release_edges == 2) begin
+        fakeram_256x64_pkg::gates_open <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Traffic helpers
   // ===========================================================================
   int      next_list_id = 0;
@@ -2126,11 +2146,16 @@ module epc_tb;
     wait_core_cycles(4);
     $display("%s seed %0d: %0d records checked, %0d pass-through cycles, %0d status reads",
              test_name, seed, total_records, pt_checks, poll_reads);
+    $display("%0d SRAM clock edges checked on %0d SRAMs", fakeram_256x64_pkg::clock_checks,
+             fakeram_256x64_pkg::checked_instances.num());
     if (pt_checks == 0) begin
       fail("the pass-through was never checked");
     end
     if (core_releases == 0 || cfg_releases == 0) begin
       fail("the release of a reset was never checked");
+    end
+    if (fakeram_256x64_pkg::clock_checks == 0) begin
+      fail("no SRAM clock edge was checked outside the core reset");
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
