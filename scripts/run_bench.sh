@@ -6,8 +6,12 @@
 # Usage: scripts/run_bench.sh [PLUSARGS ...]
 # With no argument the runs are the bench plusargs of design.json. Each
 # argument is one run, for example "+test=registers +seed=16".
-# BENCH_CPUS picks the cores (default 0-3), BENCH_JOBS the build jobs and
-# DESIGN_JSON another design description.
+# BENCH_CPUS picks the cores (default 0-3), BENCH_JOBS the build jobs,
+# BENCH_BUILD the build folder (default build/tb) and DESIGN_JSON another
+# design description. BENCH_SIM=four-state runs the bench in the four-state
+# simulator instead of Verilator. BENCH_START sets the start state of the
+# design: zeros, ones, or random:N for random values from seed N. The
+# default is zeros in Verilator and X in the four-state simulator.
 
 set -u -o pipefail
 
@@ -16,8 +20,23 @@ cd "$root"
 
 cpus=${BENCH_CPUS:-0-3}
 jobs=${BENCH_JOBS:-4}
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/logs"
+
+simulator=${BENCH_SIM:-verilator}
+start_state=${BENCH_START:-}
+start_args=()
+four_state_start=
+case $simulator:$start_state in
+  verilator:|verilator:zeros) start_state=zeros ;;
+  verilator:ones)             start_args=(+verilator+rand+reset+1) ;;
+  verilator:random:*)         start_args=(+verilator+rand+reset+2 "+verilator+seed+${start_state#random:}") ;;
+  four-state:)                start_state=x ;;
+  four-state:zeros)           four_state_start=0 ;;
+  four-state:ones)            four_state_start=1 ;;
+  four-state:random:*)        four_state_start=$start_state ;;
+  *)                          echo "unknown simulator or start state: $simulator $start_state"; exit 1 ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Design description
@@ -57,16 +76,35 @@ models=(tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AO2
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-echo "building $top"
-start=$(date +%s)
-if ! taskset -c "$cpus" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -j "$jobs" --top-module "$top" -Mdir "$build/obj" -o "$top" \
-    "${bench_files[@]}" "${rtl_files[@]}" "${models[@]}" > "$build/logs/build.log" 2>&1; then
-  grep -E "%Error" "$build/logs/build.log" | head -20
-  echo "BUILD FAIL (see $build/logs/build.log)"
-  exit 1
+if [ "$simulator" = verilator ]; then
+  echo "building $top"
+  start=$(date +%s)
+  if ! taskset -c "$cpus" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+      --x-initial unique --x-assign unique --timescale 1ns/1ps -j "$jobs" --top-module "$top" \
+      -Mdir "$build/obj" -o "$top" "${models[@]}" "${rtl_files[@]}" "${bench_files[@]}" \
+      > "$build/logs/build.log" 2>&1; then
+    grep -E "%Error" "$build/logs/build.log" | head -20
+    echo "BUILD FAIL (see $build/logs/build.log)"
+    exit 1
+  fi
+  echo "built in $(( $(date +%s) - start )) s"
 fi
-echo "built in $(( $(date +%s) - start )) s"
+echo "simulator $simulator, start state $start_state"
+
+# One run of the bench, its output into the log
+run_one() {
+  local plusargs=$1
+  local log=$2
+
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    taskset -c "$cpus" "$build/obj/$top" "${start_args[@]}" $plusargs +period_ns="$period" > "$log" 2>&1
+  else
+    taskset -c "$cpus" make -s -f tools/sim.mk sim-rtl SIM_TOP="$top" SIM_THREADS="$jobs" \
+      SIM_SOURCES="${models[*]} ${rtl_files[*]} ${bench_files[*]}" SIM_START="$four_state_start" \
+      SIM_PLUSARGS="$plusargs +period_ns=$period" SIM_LOG="$log"
+  fi
+}
 
 # ----------------------------------------------------------------------------
 # Runs, in the order given, one at a time as sign-off runs them
@@ -78,8 +116,7 @@ for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
   begin=$(date +%s%N)
-  # shellcheck disable=SC2086
-  taskset -c "$cpus" "$build/obj/$top" $plusargs +period_ns="$period" > "$log" 2>&1
+  run_one "$plusargs" "$log"
   status=$?
   elapsed=$(( ($(date +%s%N) - begin) / 1000000 ))
   total_ms=$(( total_ms + elapsed ))
@@ -94,7 +131,7 @@ for plusargs in "${runs[@]}"; do
   printf '%-40s %8.2f  %s\n' "$name" "$(echo "$elapsed / 1000" | bc -l)" "$result"
   grep -E '^FIGURE ' "$log" | sed 's/^/    /'
   if [ "$result" = FAIL ]; then
-    grep -E 'ERROR|BENCH FAIL|%Error' "$log" | head -5 | cut -c1-300 | sed 's/^/    /'
+    grep -i -E 'error|fail' "$log" | head -5 | cut -c1-300 | sed 's/^/    /'
   fi
 done
 
