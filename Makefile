@@ -74,7 +74,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
                    flow/epc_engine.pins flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/slices.tcl \
-                   flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
+                   flow/scan.tcl $(RTL_FILES) $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 CTS_INPUTS       = $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 
@@ -87,7 +87,7 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place cts route early check-floorplan picture bumps clean FORCE
+.PHONY: all synth floorplan place cts route early check-floorplan bad-inputs picture bumps clean FORCE
 
 all: place
 
@@ -142,6 +142,10 @@ $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/co
 
 check-floorplan: $(BUILD)/reports/3_place_check.txt
 	@tail -3 $<
+
+# Each own check on an input that it must reject.
+bad-inputs: $(BUILD)/3_place.def $(BUILD)/5_route.v
+	CHECK_DIR=build/checks SIM_CPUS=$(CPUS) tests/cases/bad_inputs.sh $(BUILD)/5_route.v $(BUILD)/reports/scan_chains.txt
 
 early: $(BUILD)/3_place.def
 	$(RUN) signoff run signoff/epc_engine.toml --early $<

@@ -44,6 +44,9 @@ set ::scan(chains)        32
 set ::scan(max_length)    500
 set ::scan(enable)        scan_en
 set ::scan(cfg_ports)     {30 31}
+set ::scan(synchronizers) {epc_sync epc_reset_sync}
+set ::scan(first_stage)   stage1_q
+set ::scan(second_stage)  stage2_q
 
 # ----------------------------------------------------------------------------
 # Placement

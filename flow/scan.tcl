@@ -76,17 +76,39 @@ proc scan_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A synchronizer's first stage takes its data straight from a register of
-# the other clock domain.
-proc scan_first_stage {inst domains} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} { return 1 }
+# Synchronizer stages are found by the wrappers that hold them. Each
+# wrapper instance in the RTL names a first and a second stage register.
+proc scan_synchronizer_stages {} {
+  set wrappers [join $::scan(synchronizers) |]
+  set pattern [string map [list WRAPPERS $wrappers] {\m(WRAPPERS)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(}]
+  set leaves {}
+  foreach file $::env(RTL_FILES) {
+    set channel [open $file]
+    regsub -all -line {//.*$} [read $channel] {} text
+    close $channel
+    foreach {match module leaf} [regexp -all -inline $pattern $text] { lappend leaves $leaf }
   }
-  return 0
+  if {![llength $leaves]} { error "scan: no synchronizer wrapper found in the RTL" }
+
+  # Register names end in a tag after '$' that may differ between stages.
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    dict set registers [lindex [split [$inst getName] \$] 0] $inst
+  }
+  set pairs [dict create]
+  foreach leaf $leaves {
+    set pattern [string map [list LEAF $leaf FIRST $::scan(first_stage)] {(^|\.)LEAF\.FIRST(\\?\[\d+\\?\])?$}]
+    set firsts [dict filter $registers script {name inst} { regexp $pattern $name }]
+    if {![dict size $firsts]} { error "scan: synchronizer $leaf has no first stage in the netlist" }
+    dict for {name first} $firsts {
+      if {![string match SDFH* [[$first getMaster] getName]]} continue
+      set second_name [string map [list .$::scan(first_stage) .$::scan(second_stage)] $name]
+      if {![dict exists $registers $second_name]} { error "scan: [$first getName] has no second stage" }
+      dict set pairs $first [dict get $registers $second_name]
+    }
+  }
+  return $pairs
 }
 
 proc scan_stitch {} {
@@ -97,12 +119,23 @@ proc scan_stitch {} {
     dict set domains $inst [scan_clock_port [$inst findITerm CLK]]
   }
 
+  set other [dict size [dict filter $domains script {inst port} { expr {$port ni {clk_core clk_cfg}} }]]
+  if {$other} { error "scan: $other scan flops reach neither clock port" }
+
+  # A synchronizer's second stage follows its first on the chain, so the
+  # first stage drives no other flop and never ends a chain.
+  set pairs [scan_synchronizer_stages]
+  dict for {first second} $pairs {
+    if {[dict get $domains $first] ne [dict get $domains $second]} {
+      error "scan: [$first getName] and [$second getName] lie in different clock domains"
+    }
+    dict unset domains $second
+  }
+
   # The register clock's flops take the chains of the ports that the
   # constraints time against clk_cfg, the core's flops all the others.
   set core_flops [dict keys [dict filter $domains value clk_core]]
   set cfg_flops  [dict keys [dict filter $domains value clk_cfg]]
-  set other [expr {[dict size $domains] - [llength $core_flops] - [llength $cfg_flops]}]
-  if {$other} { error "scan: $other scan flops reach neither clock port" }
   set cfg_ports  $::scan(cfg_ports)
   set core_ports {}
   for {set index 0} {$index < $::scan(chains)} {incr index} {
@@ -131,15 +164,14 @@ proc scan_stitch {} {
       set half [expr {[llength $stripe] / 2}]
       set out  [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
       set back [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-      set order [lmap item [concat $out $back] {lindex $item 0}]
-
-      # Never end a chain on a synchronizer's first stage.
-      set last [expr {[llength $order] - 1}]
-      for {set pick $last} {$pick >= 0 && [scan_first_stage [lindex $order $pick] $domains]} {incr pick -1} {}
-      if {$pick < 0} { error "scan: a chain holds only synchronizer first stages" }
-      if {$pick != $last} {
-        set moved [lindex $order $pick]
-        set order [concat [lreplace $order $pick $pick] [list $moved]]
+      set order {}
+      foreach item [concat $out $back] {
+        set inst [lindex $item 0]
+        lappend order $inst
+        if {[dict exists $pairs $inst]} { lappend order [dict get $pairs $inst] }
+      }
+      if {[llength $order] > $::scan(max_length)} {
+        error "scan: a chain of [llength $order] flops exceeds $::scan(max_length)"
       }
       lappend chains [list [lindex $ports $stripe_index 0] $order]
     }
@@ -175,5 +207,6 @@ proc scan_stitch {} {
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
   close $report
-  puts "scan: [llength $chains] chains stitched, [llength $cfg_flops] clk_cfg flops on chains $cfg_ports"
+  puts "scan: [llength $chains] chains stitched, clk_cfg flops on chains $cfg_ports"
+  puts "scan: [dict size $pairs] synchronizer first stages, each followed by its second stage"
 }

@@ -470,7 +470,6 @@ for {set index 0} {$index < $::scan(chains)} {incr index} {
   set net [$scan_in getNet]
   set length 0
   set domains {}
-  set last ""
   set end ""
   while {1} {
     lassign [scan_loads $net] loads ports
@@ -486,7 +485,6 @@ for {set index 0} {$index < $::scan(chains)} {incr index} {
     if {[dict get $flops $flop]} { fail "[$flop getName] stands on two chains" chains; break }
     dict set flops $flop 1
     lappend domains [clock_port [$flop findITerm CLK]]
-    set last $flop
     incr length
     set net [[$flop findITerm QN] getNet]
   }
@@ -496,23 +494,93 @@ for {set index 0} {$index < $::scan(chains)} {incr index} {
   if {$length > $::scan(max_length)} { fail "chain $index holds $length flops, over $::scan(max_length)" }
   set clock [expr {$index in $::scan(cfg_ports) ? "clk_cfg" : "clk_core"}]
   if {[lsort -unique $domains] ne $clock} { fail "chain $index holds flops of [lsort -unique $domains], not of $clock alone" }
-
-  # The last flop must not be a synchronizer's first stage.
-  set data [[$last findITerm D] getNet]
-  foreach iterm [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match SDFH* [[$driver getMaster] getName]] &&
-        [clock_port [$driver findITerm CLK]] ne [lindex $domains end]} {
-      fail "chain $index ends on [$last getName], a synchronizer's first stage"
-    }
-  }
   incr chains
 }
 set stray [llength [dict keys [dict filter $flops value 0]]]
 if {$stray} { fail "$stray scan flops are on no chain" }
 if {$chains == $::scan(chains) && !$stray && !$unscanned && ![dict exists $failure_kinds chains]} {
   pass "[dict size $flops] scan flops on $chains chains, longest $longest"
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+# Each synchronizer wrapper instance of the RTL names a first stage, whose
+# output may reach its own second stage and nothing else that stores a
+# value: no other flop, clock gate, macro or port, the scan chain included.
+proc stored {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+proc stage_loads {inst} {
+  set loads {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] { lappend loads "port [$bterm getName]" }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[stored $load]} {
+        lappend loads $load
+      } else {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal]} { lappend queue [$pin getNet] }
+        }
+      }
+    }
+  }
+  lsort -unique $loads
+}
+
+set leaves {}
+if {![info exists ::env(RTL_FILES)]} {
+  fail "RTL_FILES is not set, so the synchronizer wrappers cannot be found"
+} else {
+  set pattern [string map [list WRAPPERS [join $::scan(synchronizers) |]] \
+    {\m(WRAPPERS)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(}]
+  foreach file $::env(RTL_FILES) {
+    set channel [open $file]
+    regsub -all -line {//.*$} [read $channel] {} text
+    close $channel
+    foreach {match module leaf} [regexp -all -inline $pattern $text] { lappend leaves $leaf }
+  }
+  if {![llength $leaves]} { fail "no synchronizer wrapper found in the RTL" }
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[stored $inst]} { dict set registers [lindex [split [$inst getName] \$] 0] $inst }
+}
+set first_stages 0
+foreach leaf $leaves {
+  set pattern [string map [list LEAF $leaf FIRST $::scan(first_stage)] {(^|\.)LEAF\.FIRST(\\?\[\d+\\?\])?$}]
+  set firsts [dict filter $registers script {name inst} { regexp $pattern $name }]
+  if {![dict size $firsts]} { fail "synchronizer $leaf has no first stage in $def" synchronizers }
+  dict for {name first} $firsts {
+    incr first_stages
+    set second_name [string map [list .$::scan(first_stage) .$::scan(second_stage)] $name]
+    if {![dict exists $registers $second_name]} {
+      fail "[$first getName] has no second stage" synchronizers
+      continue
+    }
+    set second [dict get $registers $second_name]
+    foreach load [stage_loads $first] {
+      if {$load eq $second} continue
+      set what [expr {[string match "port *" $load] ? $load : [$load getName]}]
+      fail "synchronizer first stage [$first getName] reaches $what" synchronizers
+    }
+  }
+}
+if {[llength $leaves] && ![dict exists $failure_kinds synchronizers]} {
+  pass "$first_stages synchronizer first stages of [llength $leaves] wrappers reach their second stages alone"
 }
 
 # ----------------------------------------------------------------------------
