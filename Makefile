@@ -6,7 +6,10 @@ DESIGN_TOP := epc_engine
 BUILD      := build/epc_engine
 SCRATCH    := build/flow
 THREADS    ?= 8
-CPUS       ?= 7-14
+
+# The run takes the machine's last THREADS cores, or all of them on a smaller
+# machine. The thread count stays fixed, so results repeat on any core set.
+CPUS       ?= $(shell cores=$$(nproc); if [ $$cores -gt $(THREADS) ]; then echo $$((cores - $(THREADS)))-$$((cores - 1)); else echo 0-$$((cores - 1)); fi)
 
 # Number of sampling lanes, given to the top as its LANES parameter. A trial
 # at another value should take a BUILD of its own.
