@@ -44,9 +44,16 @@ compared with the head of that queue in all 64 bits, together with
 only after the change has reached the core, and only after the previous
 list has given a record, so the configuration of every list is known.
 
-``scripts/run_bench.sh`` builds the bench with Verilator as sign-off does
-and runs every entry of the bench's plusargs in ``design.json``, or the
-plusargs given on its command line.
+Both resets are high at time zero and fall 1 ps later, before the first
+clock edge, so the asynchronous clears act from any start state (section
+5).
+
+``scripts/run_bench.sh`` builds the bench with Verilator as sign-off does,
+with the models of ``tb/models`` first, and runs every entry of the
+bench's plusargs in ``design.json``, or the plusargs given on its command
+line. ``BENCH_SIM=four-state`` runs the same entries in the four-state
+simulator (see tools/), and ``BENCH_START`` sets the start state of the
+design: ``zeros``, ``ones`` or ``random:N``.
 
 2 Runs
 ======
@@ -135,6 +142,8 @@ stepping back
 STATUS 0x00000002 and counters zero while the core is held in   6.3
 reset
 STATUS, RECORDS and TILES exact when the engine is idle         6.3, 7
+every SRAM clock edge outside the core reset comes with the     spec 3,
+macro's ``ce_in`` (section 4)                                   spec 6.1
 ==============================================================  ==========
 
 A status read that overlaps a reset of either domain restarts the
@@ -148,7 +157,83 @@ registered readies of the empty core rise at the third ``clk_core`` edge.
 Every run releases both resets at its start, and a run in which neither
 release was checked fails.
 
-4 Figures used by the checks
+4 Assertions
+============
+
+The RTL holds fifteen concurrent assertions in seven modules, on invariants
+such as one access a cycle to each edge-queue SRAM, at most four prefetch
+entries, grants only to requesting lanes and no overflow of the site
+store. Each is disabled while the synchronized reset of its domain is
+asserted. A failed assertion fails the run in Verilator and in the
+four-state simulator.
+
+The bench adds one assertion through the SRAM macro model
+``tb/models/fakeram_256x64.sv``, which sign-off also uses for the macro.
+At every rising edge of a macro's gated clock, ``ce_in`` must be set,
+except while the core reset holds the clock gates open (specification,
+sections 3 and 6.1). The bench marks that window in the model's package
+``fakeram_256x64_pkg``, from the fall of ``rst_core_n`` to the second
+``clk_core`` edge after it rises, where the synchronizer releases. The
+check reads only the macro's pins and the bench's window, so the sign-off
+runs on netlists carry it too. None of those was run for this change. A
+run fails if no macro clock edge was checked outside the reset. Each run
+prints the edges checked and the SRAMs that were clocked: all 18 in ten
+runs, and 10 in the workload and true-offset runs, which load one half
+only.
+
+The checks below were run at commit 874552c.
+
+============================================  ========================  ==========================
+Input                                         Runs                      Result
+============================================  ========================  ==========================
+committed RTL                                 12, Verilator and         pass, 3,356 to 19,970
+                                              four-state                edges a run (Verilator)
+window ended one edge early (bench copy)      ``core_reset``,           fail at the second edge
+                                              ``fit_cases``             after the release
+``ce | rst_n`` for ``ce | ~rst_n`` in every   12, Verilator and         all fail, at 25 to 27 ns
+SRAM clock gate                               four-state                in Verilator
+============================================  ========================  ==========================
+
+The third input is kept as ``tests/cases/sram_gate_reset_inverted.patch``.
+With it the gate runs the macro clock whenever the core is out of reset,
+which no port shows. ``tests/cases/bad_inputs.sh`` does not run this case
+yet.
+
+5 Random start states
+=====================
+
+Before the change of commit 0b01e0a both resets started low. A reset that
+starts low gives the asynchronous clears no edge, so from a random start
+the reset synchronizers kept their start values until the first
+``clk_core`` edge (0.358 ns). The edge queue's ``prefetch_in_range`` and
+``sram_read_or_write`` assertions then failed at that edge, with the
+synchronized reset high and ``reserved_q`` or the SRAM enables at random
+values. In 40 Verilator runs of ``fit_cases`` from random starts (seeds 1
+to 40), 6 failed in this way before the change and none after it. The
+assertions' qualification is correct and was not changed.
+
+The whole bench was then run from the start states below at commit
+874552c. In Verilator every variable starts at the stated value. In the
+four-state simulator the design runs in two states from that value while
+the bench stays in four states.
+
+=====================  ======================  ============  ==========
+Simulator              Start of the design     Runs          Result
+=====================  ======================  ============  ==========
+Verilator              zeros                   12            pass
+Verilator              random, seed 15         12            pass
+Verilator              random, seed 16         12            pass
+Verilator              ones                    12            pass
+four-state             X                       12            pass
+four-state             random, seed 1          12            pass
+four-state             random, seed 2          12            pass
+four-state             ones                    12            pass
+=====================  ======================  ============  ==========
+
+Seeds 15 and 16 are those at which ``fit_cases`` had failed. The
+sign-off mutant runs start from ones.
+
+6 Figures used by the checks
 ============================
 
 A write that follows a COMMIT must be held until the core has taken the
@@ -182,7 +267,7 @@ fewer than 70% of its sites give different records under the two
 configurations. The directions run fails unless the model finds rounds
 in which two samples need different words of one bank and STALLS steps.
 
-5 Four-state check
+7 Four-state check
 ==================
 
 ``tb/epc_xcheck_tb.sv`` is a short bench of its own that holds both resets
@@ -201,7 +286,7 @@ RTL with 407 samples. On a copy of the RTL in which the tile loader's half
 states had lost their reset (``tests/cases/xstate_half_states_unreset.patch``)
 it failed, with ``pix_tready`` unknown in 384 of the 407 samples.
 
-6 Profile latency
+8 Profile latency
 =================
 
 The specification limits the time from a profile's last bank grant to the
@@ -232,7 +317,7 @@ limit 26 (default)           pass         21 cycles for 15 sites, 22 for one
 ``--limit 20``               fail         worst 22 cycles
 ===========================  ===========  ===================================
 
-7 Scan shift
+9 Scan shift
 ============
 
 ``scripts/check_scan.sh`` shifts patterns through all 32 chains of the
@@ -280,16 +365,16 @@ inverter                                                  flipped
 flops on different chains exchanged
 ==============================================  ========  ====================
 
-8 Failing inputs
-================
+10 Failing inputs
+=================
 
 ``tests/cases/bad_inputs.sh`` repeats one failing case of each of the
 three checks above: the patched RTL, a latency limit of 20 cycles and a
 netlist with the scan input of one flop left open. It passes when all
 three checks fail, as they did.
 
-9 Mutants
-=========
+11 Mutants
+==========
 
 The sign-off mutant check passed its bars on the first bench, at
 ``LANES`` = 8, with six survivors. Each was answered either by a test at
@@ -340,18 +425,35 @@ complete profile, so no profile reads a wrong value.
 
 The sign-off mutant check was run again with the tests above, at
 ``LANES`` = 10. It passed, with 27 of 30 mutants over all modules and 20
-of 20 in control logic caught. The three survivors change nothing that
-the ports can show:
+of 20 in control logic caught, and left three survivors: the idle flag of
+lane 6 (reason 1), ``placed_write`` of slot 13 with the term of lanes 0
+to 2 inverted (reason 2), and the clock-gate enable of SRAM B3 with
+``~rst_n`` inverted. The last one runs the macro clock whenever the core
+is out of reset and changes no port, so the macro clock check of section
+4 was added for it.
 
-- the idle flag of lane 6 (reason 1),
-- ``placed_write`` of slot 13 with the term of lanes 0 to 2 inverted
-  (reason 2),
-- the clock-gate enable of SRAM B3 with ``~rst_n`` inverted. The macro's
-  clock then runs whenever the core is out of reset, and stops in reset
-  while the chip enable is low. Both change only cycles in which the chip
-  enable is low, when the macro neither reads nor writes.
+The check was then run at commit 874552c (``--only bench,mutants``). It
+passed, with 28 of 30 mutants over all modules and 20 of 20 in control
+logic caught, and three more proved equivalent. The clock-gate mutant of
+SRAM B3 failed the fit run on the macro clock assertion. The two
+survivors are those of reasons 1 and 2.
 
-10 Not covered
+One more directed test was tried for each of them in a copy of the bench,
+which was not kept. It streamed 48 lists of one to three short diagonal
+edges in the conflicting directions of the directions run, alternating
+two tiles, with gaps and pauses of 5 to 40 cycles on the result stream.
+A probe of internal signals counted the
+states that the survivors need: lane 6 holding an ungranted item with no
+grant in three cycles while every other lane is idle, and a round from
+fill 11 or above that does not complete its profile. The changes were
+written by hand into copies of the RTL, and the probe saw each copy
+differ from the RTL in 233 to 250 cycles (idle flag) and 100 to 706
+rounds (``placed_write``) of the new test and the workload run.
+Both copies passed the new test at two seeds and all 12 bench runs, and
+the probe counted neither state in any of the 14 runs on the committed
+RTL. The reasons above stand.
+
+12 Not covered
 ==============
 
 The items below are not checked by the bench.
