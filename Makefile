@@ -80,6 +80,7 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/s
                    flow/scan.tcl $(RTL_FILES) $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 CTS_INPUTS       = $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
+ECO_INPUTS       = $(BUILD)/5_1_route.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/eco_*.tcl)
 
 define checksum
 	@mkdir -p $(dir $@)
@@ -130,11 +131,20 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.sum
 	$(RUN) $(PNR_CMD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
 	@cat $(BUILD)/reports/4_cts_summary.txt
 
-$(BUILD)/5_route.sum: $(BUILD)/4_cts.odb FORCE
+$(BUILD)/5_1_route.sum: $(BUILD)/4_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(PNR_SETTINGS))
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_route.sum
-	$(RUN) $(PNR_CMD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+$(BUILD)/5_1_route.odb $(BUILD)/5_1_route.def &: $(BUILD)/5_1_route.sum
+	$(RUN) $(PNR_CMD) flow/route.tcl > $(BUILD)/logs/5_1_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_1_route.log; exit 1)
+	@cat $(BUILD)/reports/5_1_route_summary.txt
+
+# The repair on the routed database is a stage of its own, so that it can
+# be run again without routing anew.
+$(BUILD)/5_route.sum: $(BUILD)/5_1_route.odb FORCE
+	$(call checksum,$(ECO_INPUTS),$(PNR_SETTINGS))
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route.sum
+	$(RUN) $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \

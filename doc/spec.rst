@@ -566,6 +566,13 @@ stream input goes straight into a flop. Every output with a budget comes
 from a flop, and the stream readies and ``res_tvalid`` pass one AND gate
 with the reset pin.
 
+The block keeps 15 ps of setup slack at the slow corner and 10 ps of hold
+slack at the fast corner at sign-off, over the uncertainty above. The
+chip times its twelve engines flat, where hold inside a block reads a few
+ps worse than in the block's own run, and the setup margin covers the
+difference between the block's extraction and the chip's. A repair stage
+on the routed database aims at these margins.
+
 12 Sizing
 =========
 

@@ -14,7 +14,7 @@ run_hook route_start
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $::route(signal) 0.25
 global_route -congestion_iterations 50 \
-  -congestion_report_file $::reports/5_route_congestion.rpt
+  -congestion_report_file $::reports/5_1_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
@@ -27,7 +27,7 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 lassign [split $::route(signal) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::reports/5_route_drc.rpt
+  -output_drc $::reports/5_1_route_drc.rpt
 # Fill and decap cells of every flavour, since each row segment takes the
 # implant of its neighbours.
 set fillers {}
@@ -43,18 +43,18 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-set timing [open $::reports/5_route_timing.txt w]
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+set timing [open $::reports/5_1_route_timing.txt w]
 close $timing
 foreach clock {clk_core clk_cfg} {
   report_checks -path_delay max -to [get_clocks $clock] -sort_by_slack -group_path_count 5 \
-    -endpoint_path_count 1 >> $::reports/5_route_timing.txt
+    -endpoint_path_count 1 >> $::reports/5_1_route_timing.txt
   report_checks -path_delay min -to [get_clocks $clock] -sort_by_slack -group_path_count 5 \
-    -endpoint_path_count 1 >> $::reports/5_route_timing.txt
+    -endpoint_path_count 1 >> $::reports/5_1_route_timing.txt
 }
-report_worst_slack -max > $::reports/5_route_summary.txt
-report_worst_slack -min >> $::reports/5_route_summary.txt
-report_tns >> $::reports/5_route_summary.txt
+report_worst_slack -max > $::reports/5_1_route_summary.txt
+report_worst_slack -min >> $::reports/5_1_route_summary.txt
+report_tns >> $::reports/5_1_route_summary.txt
 
 run_hook route_end
-save_stage 5_route
+save_stage 5_1_route
