@@ -74,6 +74,22 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Bench: SRAM clock gates open whenever the core is out of reset
+# ----------------------------------------------------------------------------
+mkdir -p "$CHECK_DIR/gate/rtl"
+cp rtl/*.sv "$CHECK_DIR/gate/rtl/"
+patch -s -d "$CHECK_DIR/gate" -p1 < tests/cases/sram_gate_reset_inverted.patch
+python3 - "$CHECK_DIR/gate" <<'EOF'
+import json, sys
+folder = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [name.replace("rtl/", folder + "/rtl/", 1) for name in design["files"]]
+json.dump(design, open(folder + "/design.json", "w"), indent=2)
+EOF
+expect_fail sram_gate env DESIGN_JSON="$CHECK_DIR/gate/design.json" BENCH_BUILD="$CHECK_DIR/gate/tb" \
+  BENCH_SIM=four-state scripts/run_bench.sh "+test=fit_cases +seed=14"
+
+# ----------------------------------------------------------------------------
 # Floorplan check: a synchronizer's first stage driving the next scan flop
 # ----------------------------------------------------------------------------
 # The flop that follows the second stage on its chain takes its scan input
