@@ -109,6 +109,17 @@ CLOCK_TREE_DEF ?= $(BUILD)/6_final.def
 report-clock-tree: scripts/report_clock_tree.tcl $(CHECK_SOURCES)
 	@$(call target_check,report_clock_tree,$(CLOCK_TREE_DEF),$(BUILD)/reports/$(basename $(notdir $(CLOCK_TREE_DEF)))_clock_tree.txt)
 
+# The hand-off set read back as the integrator reads it: the LEF against the
+# die and the pin order file, each Liberty with the LEF, and the SS and FF
+# models against the netlist and SPEF. The views are read as they stand and
+# never rebuilt, and CHECK_VIEWS_OUT takes the logs and slack tables.
+CHECK_VIEWS_OUT ?= $(BUILD)/reports/views
+
+.PHONY: check-views
+check-views: scripts/check_views.sh scripts/check_views.tcl $(CHECK_SOURCES) flow/epc_engine.pins
+	CHECK_VIEWS=$(VIEWS_DIR) CHECK_DEF=$(BUILD)/6_final.def CHECK_OUT=$(CHECK_VIEWS_OUT) \
+	  VIEW_CMD="$(RUN) $(VIEW_CMD) -threads $(THREADS)" scripts/check_views.sh
+
 # Simulations of the RTL and of the routed netlist.
 SIM_CHECKS := CHECK_DIR=build/signoff/checks SIM_CPUS=$(CPUS)
 
@@ -131,7 +142,7 @@ check-latency:
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := check-final check-slvt check-outline check-pass-through check-taps \
-                 check-route eqcheck check-scan check-xstate check-latency
+                 check-route eqcheck check-scan check-xstate check-latency check-views
 
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p build/signoff
