@@ -163,13 +163,13 @@ bad-inputs: $(BUILD)/3_place.def $(BUILD)/5_route.v
 early: $(BUILD)/3_place.def
 	$(RUN) signoff run signoff/epc_engine.toml --early $<
 
-picture: doc/epc_engine_placed.png
+picture: doc/epc_engine_routed.png
 
 # The picture is drawn large, so that single cells show, and then reduced.
-doc/epc_engine_placed.png: $(BUILD)/3_place.def flow/picture.tcl
-	PICTURE=$(BUILD)/reports/3_place_full.png PICTURE_DEF=$< $(VIEW_CMD) flow/picture.tcl \
+doc/epc_engine_routed.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE=$(BUILD)/reports/6_final_full.png PICTURE_DEF=$< PICTURE_WIRES=1 $(VIEW_CMD) flow/picture.tcl \
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
-	convert $(BUILD)/reports/3_place_full.png -resize 640x -colors 32 -strip $@
+	magick $(BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@
 
 # The sign-off configuration ends with the feed points of its [power] table,
 # which this takes anew from the bump map of the last floorplan.

@@ -7,9 +7,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only: the grid above M4 would hide them.
+# The supply grid would hide everything below it. A placed layout shows
+# cells and macros only, a routed one its signal wires too.
+set hidden {Layers/M8 Layers/M9 Nets/Power Nets/Ground}
+if {![info exists ::env(PICTURE_WIRES)]} { lappend hidden Layers/M5 Layers/M6 Layers/M7 }
 set options {}
-foreach control {Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 save_image -width 2600 {*}$options $::env(PICTURE)
