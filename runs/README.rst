@@ -32,10 +32,13 @@ lanes9-repair     2026-12-22  a572995  9      place  70,691  +6.9    0.0     \- 
 lanes10-final     2026-12-22  03f31dd  10     route  79,269  +3.1    0.0     +6.1   0         0    11,772.5
 signoff-first     2026-12-22  c8fe85e  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 signoff-second    2026-12-22  b0921fe  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
+margins-route     2026-12-22  438b652  10     final  74,772  +24.0   0.0     +13.3  0         0    11,697.5
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
-The sign-off run counts placed cells as the sign-off command does, without
-taps and fillers, so its count is lower than the flow's.
+The sign-off runs count placed cells as the sign-off command does, without
+taps and fillers, so their count is lower than the flow's. The
+margins-route run gives the flow's count, and its slacks are those of
+``signoff run --only slack,electrical,clocks`` on its routed layout.
 
 The runs at commit a572995 give LANES from make, on RTL whose default was
 still 8. The margin and repair runs used trial copies of the placement
@@ -65,4 +68,5 @@ Record                    Runs
 ``sram_power.rst``        power and drop of signoff-first, SRAMs at 3 mW
 ``clock_tree.rst``        clock trees of signoff-first, measured
 ``signoff_second.rst``    signoff-second
+``margins.rst``           margins-route, against signoff-second
 ========================  =============================================
