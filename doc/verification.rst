@@ -368,10 +368,25 @@ flops on different chains exchanged
 10 Failing inputs
 =================
 
-``tests/cases/bad_inputs.sh`` repeats one failing case of each of the
-three checks above: the patched RTL, a latency limit of 20 cycles and a
-netlist with the scan input of one flop left open. It passes when all
-three checks fail, as they did.
+``make bad-inputs`` runs ``tests/cases/bad_inputs.sh``, which repeats one
+failing case of each own check whose rule could pass unseen. The cases
+are listed in the table below. The script passes when every check fails
+on its case, as each did at commit f92f459.
+
+==============================================  ==============================
+Case                                            Check and failure
+==============================================  ==============================
+RTL with the tile loader's half states          four-state check, ``XCHECK
+unreset                                         FAIL``
+Latency limit of 20 cycles                      latency check, worst 22 cycles
+Routed netlist with the scan input of one       scan shift, ``SCAN FAIL``
+flop left open
+RTL with the SRAM clock-gate reset inverted     bench run ``fit_cases``, SRAM
+(``sram_gate_reset_inverted.patch``)            clock assertion
+Placed layout with the scan flop after          floorplan check, first stage
+``u_req_sync``'s second stage taking its scan   reaches another flop
+input from the first stage
+==============================================  ==============================
 
 11 Mutants
 ==========
