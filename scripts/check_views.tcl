@@ -12,8 +12,8 @@ set design epc_engine
 # Optimism of the model against the netlist, in ps: the 4 fF load falls
 # between two table points, and the tables carry two decimals.
 set optimism_limit 1.0
-# Pessimism of the model, in ps. Inputs that reach several registers read
-# up to 17 ps worse in the model than in the netlist.
+# Pessimism of the model, in ps. Hold at some register port inputs and at
+# edge_tvalid reads up to 17 ps worse in the model than in the netlist.
 set pessimism_limit 20.0
 
 proc stop {message} {
