@@ -1,0 +1,478 @@
+.. ============================================================================
+.. integration.rst: placing the engine in the chip
+.. ============================================================================
+
+==================================================
+Edge placement checker engine: integration notes
+==================================================
+
+1 Design
+========
+
+The chip carries twelve ``epc_engine`` blocks, one for each beam group.
+Every engine is the same hard block, a flat ASAP7 layout with 18
+``fakeram_256x64`` SRAMs, clocked by ``clk_core`` at 714 ps and
+``clk_cfg`` at 4 ns. The tile distributor feeds it from the west, its
+records leave the east edge for the aggregator, and a 288-bit bus passes
+through it from the defect-detection engine to the south to the frame
+aggregator to the north.
+
+Every figure below comes from the signed-off build of commit b0921fe
+(runs/signoff_second.rst) and its sign-off output, unless the text names
+another source. Figures through the SRAMs rest on their typical-only
+Liberty view and are estimates.
+
+2 Outline and placement
+=======================
+
+2.1 Outline
+-----------
+
+The block is a rectangle, as the table below gives it. The margins hold no
+cell, so the outermost rows stand 1.08 um inside the north and south edges
+and 1.62 um inside the west and east edges.
+
+==========================  =========================
+Item                        Value
+==========================  =========================
+Outline (LEF size)          246.240 x 164.160 um
+Core                        243.000 x 162.000 um
+Margin, west and east       1.62 um
+Margin, south and north     1.08 um
+Signal layers               M1 to M7
+Supply layers               M8 and M9 (section 8)
+==========================  =========================
+
+2.2 Orientation and grid
+------------------------
+
+The block is placed in R0 only. MX and R180 would turn the pass-through
+bus against its flow, with ``pt_in`` on the north edge. MY would move the
+pixel and edge streams away from the tile distributor and mirror the bus
+offsets that the south and north neighbours line up with, and the bumps
+and the drop of section 8 hold for R0 alone.
+
+Pins stand at 0.012 um plus a multiple of 0.048 um along their edge, on
+the kit's M4 and M5 tracks. The origin is placed on a multiple of 0.432
+um in x and of 2.16 um in y, which keeps those pins on the top's tracks
+and the block on the top's site and row grid.
+
+2.3 Keep-out
+------------
+
+The block needs no placement halo at the top, because its margins
+already keep its own cells 1.08 um and 1.62 um inside the outline. The LEF
+abstract blocks the whole outline on M1 to M9, so the top cannot route
+over the block and must leave routing channels between the engines. In
+front of each group of pins (section 3) the tracks of the group's layer
+must stay free over the group's length.
+
+3 Pins
+======
+
+3.1 Groups
+----------
+
+Pins are placed from the pin order file (flow/epc_engine.pins), group by
+group. Every pin is a 0.024 x 0.2 um rectangle at the outline. The table
+below gives each group's edge, layer and spacing in um, and the centres
+of its first and last pins, measured from the south-west corner along the
+edge. Buses run from bit 0 upwards, from south to north on the west and
+east edges and from west to east on the south and north edges.
+
+===============  ======  =====  =======  =======  ====================  ====================
+Group            Edge    Layer  Pins     Spacing  First pin, um         Last pin, um
+===============  ======  =====  =======  =======  ====================  ====================
+edge             west    M4     67       0.192    edge_tvalid 13.116    edge_tdata[63] 25.788
+core_clock       west    M4     2        0.384    rst_core_n 81.900     clk_core 82.284
+pixel            west    M4     67       0.192    pix_tvalid 138.348    pix_tdata[63] 151.020
+test             east    M4     66       0.192    test_mode 35.340      scan_out[31] 47.820
+register         east    M4     75       0.192    cfg_req 74.988        cfg_rdata[31] 89.196
+register_clock   east    M4     2        0.384    rst_cfg_n 101.340     clk_cfg 101.724
+result           east    M4     67       0.192    res_tready 121.116    res_tdata[63] 133.788
+pass_in          south   M5     288      0.096    pt_in[0] 137.004      pt_in[287] 164.556
+pass_out         north   M5     288      0.096    pt_out[0] 137.004     pt_out[287] 164.556
+===============  ======  =====  =======  =======  ====================  ====================
+
+Within a group the order is that of the pin order file, for example
+``pix_tvalid``, ``pix_tlast``, ``pix_tready`` and then ``pix_tdata[0]`` to
+``pix_tdata[63]``. The test group alternates ``scan_in[i]`` and
+``scan_out[i]`` after ``test_mode`` and ``scan_en``.
+
+3.2 Pass-through
+----------------
+
+Bit i of ``pt_in`` on the south edge and bit i of ``pt_out`` on the north
+edge stand at the same x offset, 137.004 + 0.096 i um from the west edge,
+on M5. A sender to the south that places its ``pt_out`` pins at the same
+offsets from the same x, and an aggregator to the north that does the
+same with its inputs, therefore line up with the engine, and the bus runs
+straight north through the column of blocks on every other M5 track. The
+block adds exactly two ``clk_core`` register stages.
+
+3.3 Routing at the top
+----------------------
+
+The top reaches each group as follows.
+
+* The pixel and edge streams and ``clk_core`` with ``rst_core_n`` come
+  from the tile distributor at the west edge, on M4 at 0.192 um.
+* The result stream, the register port with ``clk_cfg`` and
+  ``rst_cfg_n``, and the test group are reached from the east edge on M4.
+* The pass-through bus joins the south sender and the north aggregator
+  on M5 by straight vertical wires at 0.096 um.
+
+The 16 upper bits of ``cfg_wdata`` and ``edge_tdata[62]`` are read by
+nothing inside the block. They need a driver at the top but carry no
+timing arc in the model.
+
+4 Clocks
+========
+
+4.1 Entry points
+----------------
+
+``clk_core`` enters at the middle of the west edge, between the two
+edge-queue SRAMs, and ``clk_cfg`` enters on the east edge above the
+register port. The two clocks are asynchronous to each other, and the
+top must treat them as unrelated. Every crossing inside the block goes
+through a two-flop synchronizer and assumes that ``clk_core`` runs at least
+three times as fast as ``clk_cfg``.
+
+4.2 Insertion delay
+-------------------
+
+Each tree is built inside the block from its pin. The table below gives
+the mean arrival at the port registers, which is the reference of every
+port budget, as the sign-off timing measured it (figures
+``clock_arrival_*``, midway between early and late arrival, with the 5%
+derates). The range is that of the Liberty model's clock tree path for a
+rising clock with no slew at the pin.
+
+=========  ======  ===========  =============================
+Clock      Corner  Mean, ps     Model range, ps
+=========  ======  ===========  =============================
+clk_core   SS      238.9        204.8 to 266.4
+clk_core   TT      179.3        154.7 to 200.5
+clk_core   FF      146.4        127.2 to 164.1
+clk_cfg    SS      102.4        74.4 to 84.9
+clk_cfg    TT      73.7         56.2 to 64.1
+clk_cfg    FF      58.3         45.9 to 52.9
+=========  ======  ===========  =============================
+
+The register skew on port paths at the slow corner is 15.7 ps for
+``clk_core`` and 2.0 ps for ``clk_cfg``.
+
+4.3 The top's tree
+------------------
+
+The port budgets count from the mean arrival at the port registers, not
+from the clock pin. The top's tree must therefore reach the engine's
+``clk_core`` pin earlier than the flops of its neighbours (the tile
+distributor, the receiver of the results, the south sender and the
+north aggregator) by the mean of section 4.2, 238.9 ps at SS. The same holds for
+``clk_cfg`` and the register port's requester. The insertion delay shrinks
+by 92 ps from SS to FF, so the top's branch to the neighbours should be
+built from the same buffers and layers as the engine's tree, to follow it
+across corners. Any difference at FF comes straight out of the input hold
+margins of section 10, which are 7.1 to 14.6 ps at FF.
+
+5 Port budgets
+==============
+
+The budgets below are those of constraints/epc_engine_ports.sdc. Each
+counts from the mean arrival of the port's clock at the port registers,
+and every minimum delay is 0.
+
+=========================================  ==========  =======  ==========
+Ports                                      Clock       Edge     Delay, ps
+=========================================  ==========  =======  ==========
+pix_*, edge_* inputs, pix_tready,          clk_core    west     290
+edge_tready
+res_tdata, res_tvalid, res_tlast,          clk_core    east     360
+res_tready
+pt_in, pt_out                              clk_core    south,   320
+                                                       north
+cfg_* inputs and outputs                   clk_cfg     east     1,600
+scan_in, scan_out, functional mode         chain's     east     290
+scan_in, scan_out, shift mode              chain's     east     3,000
+=========================================  ==========  =======  ==========
+
+The budgets assume that every neighbour, the clock sources included,
+drives the block from a ``BUFx4_ASAP7_75t_R`` at its own edge and loads
+every output with 4 fF, about one gate and 10 um of wire. A longer wire
+or a weaker driver at the top must be paid for from the neighbour's
+share of the cycle. The resets are asynchronous and bounded only in their
+spread (one period of their clock from the pin).
+
+6 Resets
+========
+
+6.1 Each reset alone
+--------------------
+
+Each reset asserts asynchronously and releases through a two-flop
+synchronizer in its own domain. All other flops reset synchronously, so
+the clocks must run while a reset is asserted. The table below gives what
+each reset does when it is asserted alone.
+
+==========  ======================  ======================  ======================
+Reset       At assertion            While asserted          After release
+==========  ======================  ======================  ======================
+rst_core_n  ``pix_tready``,         pipeline emptied, both  synchronizer released
+            ``edge_tready`` and     halves freed, edge      at the second
+            ``res_tvalid`` fall at  queue and result FIFO   ``clk_core`` edge,
+            once, STATUS bit 1 is   flushed, counters and   readies high at the
+            set                     ``frame_error``         third
+                                    cleared, register file
+                                    kept
+rst_cfg_n   ``cfg_ack`` falls at    registers at their      synchronizer released
+            once                    defaults                at the second
+                                                            ``clk_cfg`` edge, one
+                                                            update carries the
+                                                            defaults to the core
+                                                            at its next list start
+==========  ======================  ======================  ======================
+
+``cfg_req`` must be low while ``rst_cfg_n`` is asserted. The pass-through
+bus has no reset, and its value is unknown until two ``clk_core`` edges
+after power-up.
+
+6.2 Power-up
+------------
+
+Both resets are asserted before the clocks start, and both clocks run
+while they are held. The testbench holds them for four ``clk_cfg``
+cycles, releases ``rst_cfg_n`` and releases ``rst_core_n`` four
+``clk_core`` cycles later. The other order is allowed, and the core then
+ends with the register file as at the later release (interface document,
+section 7).
+
+6.3 Restart after a core reset
+------------------------------
+
+After a core reset the tile distributor must start again at beat 0 of a
+tile and at the first descriptor of that tile's edge list, and the result
+receiver must drop any partial list (interface document, section 6.1).
+The engine cannot tell where an interrupted tile or list would continue.
+
+7 Scan
+======
+
+The block holds 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` selects shift and takes every clock gate's test enable, and
+``test_mode`` lets the reset pins drive both domains past their
+synchronizers. Both are low in functional use. Shift runs at 100 MHz on
+both clocks (10 ns). The kit's scan flop has only an inverted output, so a
+chain of odd length returns its pattern inverted. The chains are given in
+the table below.
+
+===========  ==========  ===============  ===================
+Chains       Clock       Flops a chain    Flops in all
+===========  ==========  ===============  ===================
+0 to 29      clk_core    457 or 458       13,715
+30, 31       clk_cfg     260              520
+===========  ==========  ===============  ===================
+
+Chains 5, 11, 17, 23 and 29 hold 458 flops and the other ``clk_core``
+chains 457. In shift mode the worst setup slack at SS is 6.7 ns and the
+worst hold slack at FF is 6.5 ps.
+
+8 Power
+=======
+
+8.1 Grid
+--------
+
+The top joins the block's supply on its M9 straps, which are the VDD and
+VSS pins of the LEF. M8 and M9 carry no signal. The mesh is given in the
+table below, with widths and pitches in um and strap centres measured from
+the south-west corner.
+
+=====  ===========  =====  ======  =======  ==================  ==================
+Layer  Direction    Width  Pitch   Straps   VDD centres         VSS centres
+=====  ===========  =====  ======  =======  ==================  ==================
+M8     horizontal   1.6    10.0    16, 17   y = 8.08 + 10 k     y = 3.08 + 10 k
+M9     vertical     1.6    10.0    24, 25   x = 8.62 + 10 k     x = 3.62 + 10 k
+=====  ===========  =====  ======  =======  ==================  ==================
+
+Below them, straps on M7 at 21.6 um and on M5 and M6 at 5.4 um reach the
+cell rails on M1 and M2 and the SRAMs' M4 supply pins.
+
+8.2 Bumps
+---------
+
+The floorplan places 15 bumps of each rail, each rail's bumps 50 um apart
+and the VSS bumps in the middle of the VDD squares. Each bump has a 16 um
+pad over the M9 straps of its rail and feeds two of them. The bump
+centres are given in the table below.
+
+=====  ========================================  ==========================
+Rail   x, um                                     y, um
+=====  ========================================  ==========================
+VDD    10.620, 60.620, 110.620, 160.620,         19.580, 69.580, 119.580
+       210.620
+VSS    35.620, 85.620, 135.620, 185.620,         44.580, 94.580, 144.580
+       235.620
+=====  ========================================  ==========================
+
+The static drop of section 8.3 was computed with ideal supplies at these
+bumps, so the chip's bumps must stand at these points over each engine.
+
+8.3 Drop and power
+------------------
+
+The sign-off takes every SRAM at 1.4 mW above its Liberty power, which
+brings the least loaded active bank to 3.02 mW against the 3 mW that the
+requirements take for an active SRAM. The block's own static drop at TT
+is given in the table below.
+
+=====================================  ==============================
+Rail                                   Drop
+=====================================  ==============================
+VDD                                    2.30% (16.1 mV)
+VSS                                    2.51% (17.6 mV)
+Limit per rail                         3% (21 mV at 0.7 V)
+=====================================  ==============================
+
+The drop is that of the block alone. Drops of the levels add, so the chip
+must keep its own share between the bumps and the engine's M9 within
+0.49% (3.4 mV) on VSS and 0.70% (4.9 mV) on VDD.
+
+The power on the testbench's workload is given for each corner in the
+table below. The TT figure is that of the sign-off. The SS and FF figures
+were computed on the same layout, with the sign-off's switching activity,
+that corner's cell libraries and SPEF, and the 1.4 mW added to each SRAM,
+in an OpenROAD session that gave 70.8 mW at TT. The SRAM has a typical
+view only, so its 40.2 mW is the same at every corner.
+
+======  ===========  ===========  ===========
+Corner  Power, mW    SRAMs, mW    Leakage, mW
+======  ===========  ===========  ===========
+SS      66.1         40.2         3.5
+TT      71.0         40.2         2.5
+FF      79.8         40.2         2.4
+======  ===========  ===========  ===========
+
+Leakage includes 2.3 mW of the SRAMs' typical view.
+
+9 Hand-off views
+================
+
+``make gds views`` builds the hand-off set from the final database in
+build/epc_engine, the GDS as 6_final.gds and the rest in views/. The
+table below gives each file and how it is made.
+
+=============================  ==================================================
+File                           Contents and making
+=============================  ==================================================
+6_final.gds                    layout merged from the final DEF with the kit's
+                               cell layouts, with the pins copied from the pin
+                               datatype (251) to the drawn datatype of their
+                               metal and the SRAMs left as empty cells
+epc_engine.lef                 abstract with the outline, the signal pins, VDD
+                               and VSS on M9, and obstructions over the whole
+                               outline on M1 to M9 and the Vt layers
+epc_engine_ss.lib,             timing model of one corner, each written in a
+epc_engine_tt.lib,             session of its own with only that corner's
+epc_engine_ff.lib              Liberty loaded, from a copy of the functional
+                               constraints without ``set_driving_cell``
+epc_engine.v                   final netlist without fill, decap and tap cells
+epc_engine_ss.spef,            extracted parasitics, the same in all three
+epc_engine_tt.spef,            files because the kit has one set of extraction
+epc_engine_ff.spef             rules
+epc_engine_func.sdc,           constraints of each mode as written after the
+epc_engine_shift.sdc           tree, with the port delays taken from the mean
+                               clock arrival
+=============================  ==================================================
+
+The models carry no outside driver, because the driver's delay would
+otherwise enter every arc. The SRAM has a typical view only, which stands
+in at every corner, so every arc through an SRAM is an estimate. The
+chip's GDS merge must fill the 18 empty ``fakeram_256x64`` cells with the
+SRAM layout.
+
+The models carry the derated setup and hold checks of the constraints,
+but their delay arcs (clock to output, reset to output) are not derated.
+The top's 5% cell derate must therefore apply to the engine's instance as
+to any cell, and no ``-cell_check`` derate may be set on it.
+
+10 Port margins
+===============
+
+10.1 Margins alone
+------------------
+
+The sign-off timing of the block alone gives the worst slacks below
+against the budgets of section 5, with the port register at the mean
+arrival, in the functional mode.
+
+=======================  ===========  ===========  ===========  ===========
+Ports                    Setup SS     Hold SS      Setup FF     Hold FF
+=======================  ===========  ===========  ===========  ===========
+pix_*, edge_* inputs     83.6         35.0         224.2        8.6
+pix_tready, edge_tready  174.1        177.9        293.4        85.6
+res_tready               14.8         42.8         145.4        14.6
+res_* outputs            42.4         106.8        172.5        53.5
+pt_in                    152.4        43.5         263.2        12.1
+pt_out                   131.4        118.6        259.4        52.8
+cfg_* inputs             1,768.2      41.4         2,070.6      12.6
+cfg_ack, cfg_rdata       1,929.8      145.0        2,159.3      63.3
+scan_in                  180.5        25.2         291.2        7.1
+scan_out                 141.0        114.5        269.4        48.9
+=======================  ===========  ===========  ===========  ===========
+
+All figures are in ps. The setup slack of the result outputs is that of
+``rst_core_n`` to ``res_tvalid``, which must reach the port within one
+period less the output budget. Inside the block the worst setup slack is
+4.6 ps at SS and the worst hold slack 6.5 ps at FF.
+
+10.2 Flat timing at the chip
+----------------------------
+
+Timed flat with the chip, hold paths inside a block read a few ps worse
+than in the block alone. The engine keeps 6.5 ps of internal hold at FF
+and 7.1 to 14.6 ps at its inputs, so flat timing should expect internal
+hold slack near zero in the engine, and any miss at an input must be
+repaired at the top, in front of the engine. Setup and hold at the ports
+move by the top's skew against the mean arrival of section 4.3.
+
+10.3 Model against netlist
+--------------------------
+
+``make check-views`` reads the hand-off set as the integrator will. It
+checks the LEF's size against the final DEF's die, every pin against its
+group's edge, layer and spacing in the pin order file and each
+pass-through bit's offset, and loads each corner's Liberty with the LEF
+in OpenROAD. At SS and FF it then times the model alone and the block's
+own netlist with its SPEF, both with the driverless copy of the
+functional constraints, and compares the worst setup and hold slack at
+every port. Port delays count from the clock pin in both, because the
+model has no registers to take a mean arrival from and carries the
+insertion delay inside its arcs.
+
+The model may be at most 1 ps optimistic against the netlist, which
+covers the 4 fF load falling between two table points and the tables'
+two decimals. It may be at most 20 ps pessimistic, which costs the top
+at most a few hold buffers. The fast model handed over as the slow one
+read up to 268.3 ps optimistic and 199.0 ps pessimistic
+(tests/cases/bad_views.sh). The run on the views of commit b0921fe gave
+the results below.
+
+======  ============  ===================================  ==========================
+Corner  Port checks   Most pessimistic                     Most optimistic
+======  ============  ===================================  ==========================
+SS      1,804         -16.55 ps, ``cfg_wdata[5]`` hold     +0.12 ps, ``scan_in[26]``
+                                                           hold
+FF      1,804         -8.49 ps, ``cfg_wdata[5]`` hold      +0.12 ps, ``pt_in[2]``
+                                                           setup
+======  ============  ===================================  ==========================
+
+Only 16 port checks at SS and 14 at FF differ by more than 1 ps, all of
+them pessimistic, on ``cfg_wdata[15:10]``, ``cfg_wdata[5]``, ``cfg_addr``
+and ``edge_tvalid``. Every other port agrees within 0.71 ps. The cause of
+the pessimism was not found. It is not the number of registers that an
+input reaches, because ``cfg_wdata[13]`` reaches one and ``cfg_req``,
+which agrees, reaches 222. The clock ports and the 17 unread inputs
+are not compared. The TT model is loaded and timed alone, but it is not
+compared, because the check makes no TT run of the netlist.
