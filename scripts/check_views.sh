@@ -32,13 +32,17 @@ done
 
 failed=0
 
+# A netlist step takes under two minutes, so one that runs for ten is
+# ended as failed.
+step_limit=${CHECK_STEP_LIMIT:-600}
+
 # A step passes only on exit 0 with its own CHECK PASS line.
 run_step() {
   local name=$1
   shift
   local log=$CHECK_OUT/$name.log
   local start=$SECONDS
-  env "$@" $timer scripts/check_views.tcl > "$log" 2>&1
+  timeout "$step_limit" env "$@" $timer scripts/check_views.tcl > "$log" 2>&1
   local status=$?
   grep -E "^(ok|info|FAIL|WORST)" "$log" | sed "s/^/$name: /"
   if [ $status -ne 0 ] || ! tail -n 1 "$log" | grep -q "^CHECK PASS"; then
