@@ -142,7 +142,7 @@ check-latency:
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := check-final check-slvt check-outline check-pass-through check-taps \
-                 check-route eqcheck check-scan check-xstate check-latency check-views
+                 check-route equivalence check-scan check-xstate check-latency check-views
 
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p build/signoff

@@ -43,7 +43,8 @@ step floorplan  make check-floorplan
 step routed     make check-route
 step early      signoff run signoff/epc_engine.toml --early build/epc_engine/3_place.def \
                   --out build/signoff/ci_early -j 4
-step eqcheck    make eqcheck
+step equivalence make equivalence
+step views      make views check-views
 
 # ----------------------------------------------------------------------------
 # Summary
