@@ -6,11 +6,11 @@ epc_engine,core_area_um2,39366
 epc_engine,die_area_um2,40422.8
 epc_engine,excepted_endpoints,4608
 epc_engine,exceptions,18
-epc_engine,hold_slack_ns,0.006525
+epc_engine,hold_slack_ns,0.013275
 epc_engine,max_delays_ns,14.714
 epc_engine,period_ns,0.714
 epc_engine,power_mw,70.984
-epc_engine,setup_slack_ns,0.004558
+epc_engine,setup_slack_ns,0.024006
 epc_engine,synth_cells,61294
 epc_engine,timed_endpoints,62369
-epc_engine,wire_length_um,849105
+epc_engine,wire_length_um,827186
