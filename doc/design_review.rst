@@ -164,3 +164,75 @@ recorded in runs/.
      - Writes change the register file only; a write to COMMIT carries
        the whole file to the core.
      - ``registers``, ``table_change``
+   * - C1
+     - The scan script knew a synchronizer's first stage only by a flop
+       of the other clock at its data pin, so a chain could end on one
+       behind an inverter, or feed the next scan flop from it.
+     - serious
+     - Stages are found by the epc_sync and epc_reset_sync instances of
+       the RTL, and each second stage follows its first on the chain.
+     - floorplan check on every placed and routed layout; ``make
+       bad-inputs`` (first stage rewired into the next flop)
+   * - C2
+     - The equivalence proof against the RTL leaves registers free,
+       because 949 inferred clock gates and 52 unread reference
+       registers find no partner, so register state that no port or
+       macro pin shows is unproved.
+     - minor
+     - A second proof pairs all 15,208 storage elements of the routed
+       netlist with the synthesized one; the proof against the RTL
+       stays free (tools/README.rst, section 3).
+     - ``make equivalence`` in CI and sign-off
+   * - C3
+     - The make flow pinned cores 7 to 14, and its target and CI step
+       named the equivalence tool.
+     - minor
+     - The core set follows the machine's core count with the thread
+       count fixed; the target is called ``equivalence``.
+     - CI
+   * - C4
+     - An SRAM clock gate open whenever the core is out of reset
+       changed nothing at the ports, so its mutant survived.
+     - minor
+     - The macro model asserts its chip enable at every clock edge
+       outside the core reset.
+     - every bench run; sign-off mutants (28 of 30); ``make bad-inputs``
+   * - C5
+     - From a random start state the edge queue's ``prefetch_in_range``
+       and the SRAM read-or-write assertions fired at the first clock
+       edge, because the bench's resets began low without an edge.
+     - minor
+     - Both resets fall at 1 ps, before the first clock edge; the
+       assertions are unchanged.
+     - whole bench from random, zero, one and unknown start states
+       (test plan, section 5)
+   * - C6
+     - The idle term of lane 6 and ``placed_write`` of slot 13 differ
+       from the RTL in states that no port shows; their mutants survive.
+     - minor
+     - None. A directed test and a probe reached neither state, and
+       the reasons of the test plan, section 11, stand.
+     - not covered (listed)
+   * - C7
+     - Setup at the slow corner was +4.6 ps (fit, ``profile_q`` to
+       ``magnitude_q``, a 13-adder carry chain with the clock skewed
+       against it), too little for a chip timed flat.
+     - serious
+     - Timing repair on the routed database aims at 15 ps (specification,
+       section 11).
+     - margins-route run (+24.0 ps), whole sign-off
+   * - C8
+     - Hold at the fast corner was +6.5 ps (loader write data into an
+       SRAM, then short scan links), and flat timing at the chip reads
+       hold inside a block a few ps worse.
+     - serious
+     - The same repair aims at 12 ps of hold in the flow's view.
+     - margins-route run (+13.3 ps), whole sign-off
+   * - C9
+     - The route stage timed the layout without its wires, since
+       extraction reaches the timer only with ``-for_timing``, so its
+       report read +29.6 ps of setup and -24.1 ps of hold on a layout
+       that sign-off read at +4.6 and +6.5 ps.
+     - minor
+     - The route and repair stages extract with ``-for_timing``.
+     - route and repair reports, within 4 ps of sign-off (runs/margins.rst)

@@ -371,7 +371,10 @@ flops on different chains exchanged
 ``make bad-inputs`` runs ``tests/cases/bad_inputs.sh``, which repeats one
 failing case of each own check whose rule could pass unseen. The cases
 are listed in the table below. The script passes when every check fails
-on its case, as each did at commit f92f459.
+on its case, as each did at commit f92f459. The view check has a script
+of its own, ``tests/cases/bad_views.sh``, because it takes about five
+minutes. It gives the fast Liberty model as the slow one and moves one
+pass-through pin, and the check failed on both (commit 21d5623).
 
 ==============================================  ==============================
 Case                                            Check and failure
