@@ -379,8 +379,8 @@ pass-through pin, and the check failed on both (commit 21d5623).
 ==============================================  ==============================
 Case                                            Check and failure
 ==============================================  ==============================
-RTL with the tile loader's half states          four-state check, ``XCHECK
-unreset                                         FAIL``
+RTL with the tile loader's half states          four-state check,
+unreset                                         ``XCHECK FAIL``
 Latency limit of 20 cycles                      latency check, worst 22 cycles
 Routed netlist with the scan input of one       scan shift, ``SCAN FAIL``
 flop left open
