@@ -359,25 +359,25 @@ and the counters read zero.
 ``cfg_addr`` is a register index. Registers are listed below. Unlisted
 addresses read zero and ignore writes, and are acknowledged.
 
-========  ============  ====  =========  ===================================
-Index     Name          Mode  Reset      Contents
-========  ============  ====  =========  ===================================
-0x00      ID            RO    0x45504301 fixed identifier
-0x01      PITCH         RW    0x010      [11:0] site pitch, sixteenths
-0x02      MIN_GRAD      RW    0x0800     [15:0] minimum peak magnitude m_p
-0x03      COMMIT        WO    -          any write raises an update
-0x04      STATUS        RO    0          [0] copy valid, [1] core in reset,
-                                         [2] list active, [3] frame_error,
-                                         [5:4] half A state, [7:6] half B
-                                         state (0 free, 1 filling, 2 ready,
-                                         3 active)
-0x05      RECORDS       RO    0          records accepted on the result
-                                         stream
-0x06      TILES         RO    0          lists completed
-0x07      STALLS        RO    0          lane cycles lost to bank
-                                         conflicts
-0x10-1F   TOL0-TOL15    RW    0x020      [9:0] tolerance limit, 1/64 pixel
-========  ============  ====  =========  ===================================
+========  ============  ====  ==========  ===================================
+Index     Name          Mode  Reset       Contents
+========  ============  ====  ==========  ===================================
+0x00      ID            RO    0x45504301  fixed identifier
+0x01      PITCH         RW    0x010       [11:0] site pitch, sixteenths
+0x02      MIN_GRAD      RW    0x0800      [15:0] minimum peak magnitude m_p
+0x03      COMMIT        WO    -           any write raises an update
+0x04      STATUS        RO    0           [0] copy valid, [1] core in reset,
+                                          [2] list active, [3] frame_error,
+                                          [5:4] half A state, [7:6] half B
+                                          state (0 free, 1 filling, 2 ready,
+                                          3 active)
+0x05      RECORDS       RO    0           records accepted on the result
+                                          stream
+0x06      TILES         RO    0           lists completed
+0x07      STALLS        RO    0           lane cycles lost to bank
+                                          conflicts
+0x10-1F   TOL0-TOL15    RW    0x020       [9:0] tolerance limit, 1/64 pixel
+========  ============  ====  ==========  ===================================
 
 Bits not listed read zero. The configuration registers (PITCH, MIN_GRAD,
 TOL0 to TOL15) take effect at the first tile start after the COMMIT that
@@ -622,8 +622,8 @@ West strip            32 um      pixel and edge pins, tile loader, edge queue
 Bank rows             174 um     four bank pairs along the north edge and four
                                  along the south edge, each row 6 um in from
                                  the edge
-Lane corridor         66 um high between the bank rows, the arbiter cluster
-                                 (about 33 um) at its centre and the lanes'
+Lane corridor         66 um      between the bank rows (its height), the arbiter
+                                 cluster (about 33 um) at its centre and the lanes'
                                  slices under and over the pairs
 East strip            37 um      edge fit, result packer, register port and
                                  bridge, result, register and test pins
