@@ -109,6 +109,22 @@ CLOCK_TREE_DEF ?= $(BUILD)/6_final.def
 report-clock-tree: scripts/report_clock_tree.tcl $(CHECK_SOURCES)
 	@$(call target_check,report_clock_tree,$(CLOCK_TREE_DEF),$(BUILD)/reports/$(basename $(notdir $(CLOCK_TREE_DEF)))_clock_tree.txt)
 
+# Workload power of the routed layout at SS, TT and FF, one corner a session,
+# with the sign-off's activity. POWER_OUT takes the reports.
+POWER_OUT      ?= $(BUILD)/reports
+POWER_ACTIVITY ?= build/signoff/$(DESIGN_TOP)/activity/activity.tcl
+
+.PHONY: report-power
+report-power: scripts/report_power_corners.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(POWER_OUT)
+	@for corner in slow typical fast; do \
+	  POWER_CORNER=$$corner POWER_DB=$(BUILD)/6_final.odb POWER_SPEF=$(BUILD)/6_final.spef \
+	    POWER_ACTIVITY=$(POWER_ACTIVITY) $(RUN) $(VIEW_CMD) scripts/report_power_corners.tcl \
+	    > $(POWER_OUT)/6_final_power_$$corner.log 2>&1; status=$$?; \
+	  grep "^FIGURE\|^FAIL\|^POWER" $(POWER_OUT)/6_final_power_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^POWER PASS" $(POWER_OUT)/6_final_power_$$corner.log || exit 1; \
+	done
+
 # The hand-off set read back as the integrator reads it: the LEF against the
 # die and the pin order file, each Liberty with the LEF, and the SS and FF
 # models against the netlist and SPEF. The views are read as they stand and

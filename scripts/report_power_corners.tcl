@@ -1,0 +1,69 @@
+# ============================================================================
+# report_power_corners.tcl: workload power of the layout at one corner
+# ============================================================================
+
+set corner   $::env(POWER_CORNER)
+set activity $::env(POWER_ACTIVITY)
+set spef     $::env(POWER_SPEF)
+set sram_mw  1.4
+
+proc stop {message} {
+  puts "FAIL: $message"
+  puts "POWER FAIL"
+  exit 1
+}
+
+if {[info commands suppress_message] ne ""} { suppress_message STA 1212 }
+
+# ----------------------------------------------------------------------------
+# Layout and corner
+# ----------------------------------------------------------------------------
+switch $corner {
+  slow    { set libraries $::env(LIB_SLOW) }
+  typical { set libraries $::env(LIB_TYPICAL) }
+  fast    { set libraries $::env(LIB_FAST) }
+  default { stop "unknown corner $corner" }
+}
+
+foreach file [list $::env(POWER_DB) $spef $activity $::env(FUNC_SDC)] {
+  if {![file exists $file]} { stop "missing $file" }
+}
+
+if {[catch {
+  foreach library [concat $libraries $::env(LIB_MACROS)] { read_liberty $library }
+  read_db $::env(POWER_DB)
+  read_spef $spef
+  read_sdc $::env(FUNC_SDC)
+  source $activity
+} message]} { stop $message }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The SRAM model has a typical view only, and every instance is charged the
+# sign-off's 1.4 mW on top of it to reach the 3 mW of an active bank.
+set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64"]
+set macro_count [llength $macros]
+if {$macro_count != 18} { stop "$macro_count SRAMs found, 18 expected" }
+
+set scene [sta::cmd_scene]
+if {[catch {
+  lassign [sta::design_power $scene] internal switching leakage total
+  set sram_w 0.0
+  set sram_leakage_w 0.0
+  foreach macro $macros {
+    lassign [sta::instance_power $macro $scene] macro_internal macro_switching macro_leakage macro_total
+    set sram_w [expr {$sram_w + $macro_total}]
+    set sram_leakage_w [expr {$sram_leakage_w + $macro_leakage}]
+  }
+} message]} { stop $message }
+
+if {![string is double -strict $total] || $total <= 0.0} { stop "no power computed" }
+
+set added_mw [expr {$macro_count * $sram_mw}]
+
+puts [format "FIGURE power_%s_mw         %.1f" $corner [expr {$total * 1e3 + $added_mw}]]
+puts [format "FIGURE sram_power_%s_mw    %.1f" $corner [expr {$sram_w * 1e3 + $added_mw}]]
+puts [format "FIGURE leakage_%s_mw       %.2f" $corner [expr {$leakage * 1e3}]]
+puts [format "FIGURE sram_leakage_%s_mw  %.2f" $corner [expr {$sram_leakage_w * 1e3}]]
+puts "POWER PASS"
