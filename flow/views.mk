@@ -119,7 +119,7 @@ report-power: scripts/report_power_corners.tcl $(BUILD)/6_final.odb $(BUILD)/6_f
 	@mkdir -p $(POWER_OUT)
 	@for corner in slow typical fast; do \
 	  POWER_CORNER=$$corner POWER_DB=$(BUILD)/6_final.odb POWER_SPEF=$(BUILD)/6_final.spef \
-	    POWER_ACTIVITY=$(POWER_ACTIVITY) $(RUN) $(VIEW_CMD) scripts/report_power_corners.tcl \
+	    POWER_ACTIVITY=$(POWER_ACTIVITY) $(RUN) $(PNR_CMD) scripts/report_power_corners.tcl \
 	    > $(POWER_OUT)/6_final_power_$$corner.log 2>&1; status=$$?; \
 	  grep "^FIGURE\|^FAIL\|^POWER" $(POWER_OUT)/6_final_power_$$corner.log; \
 	  [ $$status -eq 0 ] && grep -q "^POWER PASS" $(POWER_OUT)/6_final_power_$$corner.log || exit 1; \

@@ -34,8 +34,44 @@ if {[catch {
   read_db $::env(POWER_DB)
   read_spef $spef
   read_sdc $::env(FUNC_SDC)
-  source $activity
 } message]} { stop $message }
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+# The sign-off's activity file gives each port and pin a toggle rate in
+# transitions per second and a duty. The rate is set as a density per
+# clk_core period, so that every net keeps the bench's switching.
+set period_s [expr {[get_property [get_clocks clk_core] period] * 1e-12}]
+# Only its assignments are read; the pins are then looked up by the same name
+# rule (escapes dropped, hierarchy divider as a dot).
+namespace eval ::so {}
+if {[catch {
+  set channel [open $activity]
+  set lines 0
+  while {[gets $channel line] >= 0} {
+    if {[string match {set "::so::activity(*} $line]} { eval $line; incr lines }
+  }
+  close $channel
+} message]} { stop "activity file: $message" }
+if {$lines == 0} { stop "activity file sets no activity" }
+
+set applied 0
+set clock clk_core
+proc apply_activity {object kind} {
+  set name [string map {\\ {} / .} [get_full_name $object]]
+  if {![info exists ::so::activity($name)]} { return 0 }
+  lassign $::so::activity($name) rate duty
+  if {![string is double -strict $rate] || ![string is double -strict $duty]} {
+    stop "unparsed activity entry $name: $::so::activity($name)"
+  }
+  set_power_activity $kind $object -activity [expr {$rate * $::period_s}] -duty $duty -clock $::clock
+  return 1
+}
+foreach pin [get_pins -hierarchical *] { incr applied [apply_activity $pin -pins] }
+foreach port [all_inputs] { incr applied [apply_activity $port -input_ports] }
+puts "INFO activity of $lines names read, applied to $applied ports and pins"
+if {$applied < $lines * 0.9} { stop "only $applied of $lines activity names found in the layout" }
 
 # ----------------------------------------------------------------------------
 # Power
