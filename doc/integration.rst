@@ -17,9 +17,12 @@ records leave the east edge for the aggregator, and a 288-bit bus passes
 through it from the defect-detection engine to the south to the frame
 aggregator to the north.
 
-Every figure below comes from the signed-off build of commit b0921fe
-(runs/signoff_second.rst) and its sign-off output, unless the text names
-another source. Figures through the SRAMs rest on their typical-only
+The figures of sections 4.2, 7, 8.3 and 10.3 come from the release
+build of commit 732c82e (runs/release_1_0.rst) and its sign-off output.
+The model ranges of section 4.2 and the port margins of section 10.1
+were read on the signed-off build of commit b0921fe
+(runs/signoff_second.rst), whose pins, budgets and floorplan are the
+same, and were not read again on the release build. Figures through the SRAMs rest on their typical-only
 Liberty view and are estimates.
 
 2 Outline and placement
@@ -152,15 +155,15 @@ rising clock with no slew at the pin.
 =========  ======  ===========  =============================
 Clock      Corner  Mean, ps     Model range, ps
 =========  ======  ===========  =============================
-clk_core   SS      238.9        204.8 to 266.4
-clk_core   TT      179.3        154.7 to 200.5
-clk_core   FF      146.4        127.2 to 164.1
-clk_cfg    SS      102.4        74.4 to 84.9
-clk_cfg    TT      73.7         56.2 to 64.1
-clk_cfg    FF      58.3         45.9 to 52.9
+clk_core   SS      248.3        204.8 to 266.4
+clk_core   TT      186.1        154.7 to 200.5
+clk_core   FF      151.6        127.2 to 164.1
+clk_cfg    SS      97.3         74.4 to 84.9
+clk_cfg    TT      69.9         56.2 to 64.1
+clk_cfg    FF      55.3         45.9 to 52.9
 =========  ======  ===========  =============================
 
-The register skew on port paths at the slow corner is 15.7 ps for
+The register skew on port paths at the slow corner is 12.4 ps for
 ``clk_core`` and 2.0 ps for ``clk_cfg``.
 
 4.3 The top's tree
@@ -170,9 +173,9 @@ The port budgets count from the mean arrival at the port registers, not
 from the clock pin. The top's tree must therefore reach the engine's
 ``clk_core`` pin earlier than the flops of its neighbours (the tile
 distributor, the receiver of the results, the south sender and the
-north aggregator) by the mean of section 4.2, 238.9 ps at SS. The same holds for
+north aggregator) by the mean of section 4.2, 248.3 ps at SS. The same holds for
 ``clk_cfg`` and the register port's requester. The insertion delay shrinks
-by 92 ps from SS to FF, so the top's branch to the neighbours should be
+by 97 ps from SS to FF, so the top's branch to the neighbours should be
 built from the same buffers and layers as the engine's tree, to follow it
 across corners. Any difference at FF comes straight out of the input hold
 margins of section 10, which are 7.1 to 14.6 ps at FF.
@@ -276,7 +279,7 @@ Chains       Clock       Flops a chain    Flops in all
 
 Chains 5, 11, 17, 23 and 29 hold 458 flops and the other ``clk_core``
 chains 457. In shift mode the worst setup slack at SS is 6.7 ns and the
-worst hold slack at FF is 6.5 ps.
+worst hold slack at FF is 13.3 ps.
 
 8 Power
 =======
@@ -330,28 +333,29 @@ is given in the table below.
 =====================================  ==============================
 Rail                                   Drop
 =====================================  ==============================
-VDD                                    2.30% (16.1 mV)
-VSS                                    2.51% (17.6 mV)
+VDD                                    2.48% (17.4 mV)
+VSS                                    2.70% (18.9 mV)
 Limit per rail                         3% (21 mV at 0.7 V)
 =====================================  ==============================
 
 The drop is that of the block alone. Drops of the levels add, so the chip
 must keep its own share between the bumps and the engine's M9 within
-0.49% (3.4 mV) on VSS and 0.70% (4.9 mV) on VDD.
+0.30% (2.1 mV) on VSS and 0.52% (3.6 mV) on VDD.
 
 The power on the testbench's workload is given for each corner in the
 table below. The TT figure is that of the sign-off. The SS and FF figures
 were computed on the same layout, with the sign-off's switching activity,
 that corner's cell libraries and SPEF, and the 1.4 mW added to each SRAM,
-in an OpenROAD session that gave 70.8 mW at TT. The SRAM has a typical
+by ``make report-power`` in a session of the place-and-route tool that
+gave 71.8 mW at TT. The SRAM has a typical
 view only, so its 40.2 mW is the same at every corner.
 
 ======  ===========  ===========  ===========
 Corner  Power, mW    SRAMs, mW    Leakage, mW
 ======  ===========  ===========  ===========
-SS      66.1         40.2         3.5
-TT      71.0         40.2         2.5
-FF      79.8         40.2         2.4
+SS      66.9         40.2         3.5
+TT      71.1         40.2         2.5
+FF      80.8         40.2         2.4
 ======  ===========  ===========  ===========
 
 Leakage includes 2.3 mW of the SRAMs' typical view.
@@ -424,14 +428,15 @@ scan_out                 141.0        114.5        269.4        48.9
 
 All figures are in ps. The setup slack of the result outputs is that of
 ``rst_core_n`` to ``res_tvalid``, which must reach the port within one
-period less the output budget. Inside the block the worst setup slack is
-4.6 ps at SS and the worst hold slack 6.5 ps at FF.
+period less the output budget. Inside the block the worst setup slack
+was then 4.6 ps at SS and the worst hold slack 6.5 ps at FF; at the
+release they are 24.0 ps and 13.3 ps.
 
 10.2 Flat timing at the chip
 ----------------------------
 
 Timed flat with the chip, hold paths inside a block read a few ps worse
-than in the block alone. The engine keeps 6.5 ps of internal hold at FF
+than in the block alone. The engine keeps 13.3 ps of internal hold at FF
 and 7.1 to 14.6 ps at its inputs, so flat timing should expect internal
 hold slack near zero in the engine, and any miss at an input must be
 repaired at the top, in front of the engine. Setup and hold at the ports
@@ -456,21 +461,23 @@ covers the 4 fF load falling between two table points and the tables'
 two decimals. It may be at most 20 ps pessimistic, which costs the top
 at most a few hold buffers. The fast model handed over as the slow one
 read up to 268.3 ps optimistic and 199.0 ps pessimistic
-(tests/cases/bad_views.sh). The run on the views of commit b0921fe gave
+(tests/cases/bad_views.sh). The run on the views of commit 732c82e gave
 the results below.
 
 ======  ============  ===================================  ==========================
 Corner  Port checks   Most pessimistic                     Most optimistic
 ======  ============  ===================================  ==========================
-SS      1,804         -16.55 ps, ``cfg_wdata[5]`` hold     +0.12 ps, ``scan_in[26]``
+SS      1,804         -15.65 ps, ``cfg_wdata[10]`` hold    +0.17 ps,
+                                                           ``pix_tdata[31]`` setup
+FF      1,804         -7.96 ps, ``cfg_wdata[10]`` hold     +0.12 ps, ``pt_out[27]``
                                                            hold
-FF      1,804         -8.49 ps, ``cfg_wdata[5]`` hold      +0.12 ps, ``pt_in[2]``
-                                                           setup
 ======  ============  ===================================  ==========================
 
-Only 16 port checks at SS and 14 at FF differ by more than 1 ps, all of
+On the views of commit b0921fe, only 16 port checks at SS and 14 at FF
+differed by more than 1 ps, all of
 them pessimistic, on ``cfg_wdata[15:10]``, ``cfg_wdata[5]``, ``cfg_addr``
-and ``edge_tvalid``. Every other port agrees within 0.71 ps. The cause of
+and ``edge_tvalid``, and every other port agreed within 0.71 ps; this
+count was not taken again on the release views. The cause of
 the pessimism was not found. It is not the number of registers that an
 input reaches, because ``cfg_wdata[13]`` reaches one and ``cfg_req``,
 which agrees, reaches 222. The clock ports and the 17 unread inputs

@@ -69,4 +69,5 @@ Record                    Runs
 ``clock_tree.rst``        clock trees of signoff-first, measured
 ``signoff_second.rst``    signoff-second
 ``margins.rst``           margins-route, against signoff-second
+``release_1_0.rst``       release-signoff, release-bars
 ========================  =============================================
