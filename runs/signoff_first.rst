@@ -21,7 +21,7 @@ and the project's own checks::
 Every check of the project's own passed after it, as the lines below show::
 
   PASS  check-final          PASS  check-route
-  PASS  check-slvt           PASS  eqcheck
+  PASS  check-slvt           PASS  equivalence
   PASS  check-outline        PASS  check-scan
   PASS  check-pass-through   PASS  check-xstate
   PASS  check-taps           PASS  check-latency
@@ -135,7 +135,7 @@ check_pass_through.tcl  pt_out[0] and pt_out[1] exchanged on the    FAIL, 3 pin 
 check_taps.tcl          both taps of ROW_125_2 (13.07 um) removed   FAIL, short row bare
 check_route.tcl         routing of pt_out[5] removed, one DRC       FAIL, 1 violation,
                         violation reported, setup at -12.4 ps       1 unrouted net, slack
-eqcheck                 reference at 10 lanes against the 8-lane    exit 1, 2,203 registers
+equivalence             reference at 10 lanes against the 8-lane    exit 1, 2,203 registers
                         routed netlist                              without partner
 ======================  ==========================================  ==========================
 

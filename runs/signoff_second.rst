@@ -18,7 +18,7 @@ below, and every one of the project's own checks passed after it::
   SIGNOFF PASS epc_engine: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
   PASS  check-final           PASS  check-route
-  PASS  check-slvt            PASS  eqcheck
+  PASS  check-slvt            PASS  equivalence
   PASS  check-outline         PASS  check-scan
   PASS  check-pass-through    PASS  check-xstate
   PASS  check-taps            PASS  check-latency

@@ -6,16 +6,16 @@
 Sign-off verdict
 =======================
 
-The lines below close the last whole run described in
-runs/signoff_second.rst, followed by the project's own checks that ``make
-signoff`` runs after it.
+The lines below close the release run, ``make signoff`` on a fresh clone
+of commit 732c82e (runs/release_1_0.rst), followed by the project's own
+checks that ``make signoff`` runs after it.
 
 ::
 
   figures: bench_cycles=2277 bench_sustained_pct=61.98 synth_cells=61294
-    die_area_um2=40423 core_area_um2=39366 cell_area_um2=11598
-    wire_length_um=8.4911e+05 power_mw=70.984 period_ns=0.714
-    setup_slack_ns=0.004558 hold_slack_ns=0.006525
+    die_area_um2=40423 core_area_um2=39366 cell_area_um2=11698
+    wire_length_um=8.2719e+05 power_mw=71.125 period_ns=0.714
+    setup_slack_ns=0.024006 hold_slack_ns=0.013275
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS epc_engine: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
@@ -25,7 +25,8 @@ signoff`` runs after it.
   PASS  check-pass-through
   PASS  check-taps
   PASS  check-route
-  PASS  eqcheck
+  PASS  equivalence
   PASS  check-scan
   PASS  check-xstate
   PASS  check-latency
+  PASS  check-views
