@@ -94,6 +94,17 @@ which ``res_tvalid`` and ``res_tready`` are both high. ``res_tdata``,
 ``res_tready`` is low. ``res_tlast`` marks the record of the last site of
 a list, or the single record of an empty tile.
 
+In release 1.1 bit 63 of ``res_tdata``, ``edge_last``, marks the record
+that closes its descriptor: the record of the edge's last site, the site i
+with (i + 1) * P > length, where P is the pitch with which the list is
+walked (the PITCH committed before the list started, a PITCH of 0 taken
+as 1), and every empty record, wherever the empty descriptor stands. It is
+zero on every other record. A PITCH committed while a list is walked
+applies from the next list on, and so does the rule. ``edge_last`` rides
+with its record through the FIFO and holds with it under backpressure; a
+core reset drops the records in flight and their flags with them.
+``res_tlast`` is unchanged and independent of ``edge_last``.
+
 Holding ``res_tready`` low stops the issue of new sites once the 16-entry
 result FIFO is spoken for, and nothing else: the loader and the edge queue
 keep accepting until their own storage is full.
@@ -198,3 +209,20 @@ for bit. The bus has no handshake and no reset, so its value is unknown
 until two clocks after power-up. ``pt_in`` enters the south edge and
 ``pt_out`` leaves the north edge at the same offsets and in the same bit
 order.
+
+9 Releases
+==========
+
+Release 1.1 differs from release 1.0 in two values, and the ID register
+(index 0x00) tells them apart. Everything else at the ports, latency,
+throughput, every other register and every other record bit, is the same.
+
+=====================  ====================  ============================
+Item                   1.0                   1.1
+=====================  ====================  ============================
+ID register            0x45504301            0x45504302
+``res_tdata[63]``      reserved, always 0    ``edge_last`` (section 4)
+=====================  ====================  ============================
+
+The hand-off views of both releases ship; software that reads 0x45504301
+must not read bit 63.

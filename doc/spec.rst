@@ -105,8 +105,13 @@ Bits       Field          Meaning
 61         ``clipped``    a sample point was clamped into the tile
 62         ``empty``      record of an empty tile, all other fields zero
                           except ``edge_id``
-63         reserved       zero
+63         ``edge_last``  the record closes its descriptor: the record of
+                          the descriptor's last site (section 4.3), and
+                          every empty record
 =========  =============  ====================================================
+
+This is the record of release 1.1 (ID 0x45504302). Release 1.0 (ID
+0x45504301) keeps bit 63 reserved and zero (section 17).
 
 3 Memories and bank map
 =======================
@@ -173,7 +178,13 @@ configuration (section 6.2) in that cycle. Site i of an edge lies at
 
 in sixteenths, for i = 0, 1, ... while i * P <= length, with P the shadow
 PITCH (a PITCH of 0 is used as 1). An edge therefore has
-floor(length / P) + 1 sites. When a site is issued, the site generator
+floor(length / P) + 1 sites. Site i is the edge's last when
+(i + 1) * P > length, with P the pitch in use for the list (the shadow
+PITCH, 0 taken as 1), never the PITCH register's present value; its
+record carries ``edge_last``. A descriptor with ``empty`` set gives one
+record, which carries ``edge_last`` too, wherever it stands in the list.
+Every other record has ``edge_last`` zero. ``res_tlast`` is independent of
+it and unchanged (section 4.7). When a site is issued, the site generator
 reads the tolerance limit of the descriptor's class and the minimum
 gradient from the shadow copy, and both travel with the site to the fit,
 so a later configuration change never alters a site already issued.
@@ -362,7 +373,7 @@ addresses read zero and ignore writes, and are acknowledged.
 ========  ============  ====  ==========  ===================================
 Index     Name          Mode  Reset       Contents
 ========  ============  ====  ==========  ===================================
-0x00      ID            RO    0x45504301  fixed identifier
+0x00      ID            RO    0x45504302  fixed identifier (1.0: 0x45504301)
 0x01      PITCH         RW    0x010       [11:0] site pitch, sixteenths
 0x02      MIN_GRAD      RW    0x0800      [15:0] minimum peak magnitude m_p
 0x03      COMMIT        WO    -           any write raises an update
@@ -696,3 +707,26 @@ with it: a core of 243.000 x 162.000 um in a die of 246.240 x 164.160 um.
 The flow's settings now give that core size instead of deriving it from
 the netlist. A later RTL change needs a reason from a report, a review or
 a failing test.
+
+17 Releases
+===========
+
+Release 1.1 marks each edge's last record with bit 63, ``edge_last``
+(sections 2.4 and 4.3), and its ID register reads 0x45504302. Nothing
+else changes at the ports: latency, throughput, registers and every other
+record bit are those of 1.0.
+
+Release 1.0 is the RTL frozen in section 16. It differs from 1.1 in two
+values only, and software tells the two apart by the ID register:
+
+=================  ============  ============
+Item               1.0           1.1
+=================  ============  ============
+ID register        0x45504301    0x45504302
+Record bit 63      reserved, 0   ``edge_last``
+=================  ============  ============
+
+The 1.1 change is a patch on the frozen RTL, model and testbench, kept
+beside them and applied to a copy at build time, so that the frozen
+sources still build release 1.0. Release 1.1 is built by an engineering
+change on the routed database of 1.0, not by a new placement or route.
