@@ -3,7 +3,16 @@
 # ============================================================================
 
 DESIGN_TOP := epc_engine
+
+# ECO=1 builds release 1.1, the change on the routed database of 1.0, in a
+# folder of its own (eco/eco.mk).
+ECO ?=
+ifeq ($(ECO),1)
+BUILD      := build/epc_engine_eco
+DESIGN_JSON := eco/design.json
+else
 BUILD      := build/epc_engine
+endif
 SCRATCH    := build/flow
 THREADS    ?= 8
 
@@ -139,16 +148,19 @@ $(BUILD)/5_1_route.odb $(BUILD)/5_1_route.def &: $(BUILD)/5_1_route.sum
 	@cat $(BUILD)/reports/5_1_route_summary.txt
 
 # The repair on the routed database is a stage of its own, so that it can
-# be run again without routing anew.
+# be run again without routing anew. Release 1.1 makes this stage from the
+# final database of 1.0 instead (eco/eco.mk).
+ifneq ($(ECO),1)
 $(BUILD)/5_route.sum: $(BUILD)/5_1_route.odb FORCE
 	$(call checksum,$(ECO_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route.sum
 	$(RUN) $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
+endif
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
-                              flow/epc_engine.pins signoff/epc_engine.toml
+                              flow/epc_engine.pins signoff/epc_engine.common.toml
 	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
 	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
 	@mv $@.log $@
@@ -174,8 +186,8 @@ doc/epc_engine_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 # The sign-off configuration ends with the feed points of its [power] table,
 # which this takes anew from the bump map of the last floorplan.
 bumps: $(BUILD)/2_floorplan.def
-	sed -i '/^sources\.VDD/,$$d' signoff/epc_engine.toml
-	cat $(BUILD)/bump_sources.toml >> signoff/epc_engine.toml
+	sed -i '/^sources\.VDD/,$$d' signoff/epc_engine.common.toml
+	cat $(BUILD)/bump_sources.toml >> signoff/epc_engine.common.toml
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
@@ -190,3 +202,4 @@ ci:
 	scripts/ci.sh
 
 include flow/views.mk
+include eco/eco.mk

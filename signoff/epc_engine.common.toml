@@ -1,0 +1,296 @@
+# ============================================================================
+# epc_engine.common.toml: sign-off settings shared by releases 1.0 and 1.1
+# ============================================================================
+
+include = "signoff/epc_engine.limits.toml"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/epc_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/epc_engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Neighbours drive every input from a BUFx4 and load every output with 4 fF.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The scan ports carry no data in functional operation and take the budget
+# of the west streams.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+# Shift mode keeps at least the functional budgets at every port.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "edge_tdata[62]"]
+reason = "no register is wider than 16 bits, so the upper write data is ignored, and bit 62 of a descriptor is replaced by edge_tlast where it is stored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in test mode the reset ports bypass the synchronizers and drive each domain directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.request_q", "u_cfg_bridge.core_acknowledge_q",
+          "u_cfg_bridge.publish_q", "u_cfg_bridge.status_acknowledge_q"]
+reason = "update and status toggles of the register bridge, each through an epc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.transfer_q"]
+reason = "the transfer image stays still until the core acknowledges the update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.publish_flags_q", "u_cfg_bridge.publish_records_q",
+          "u_cfg_bridge.publish_tiles_q", "u_cfg_bridge.publish_stalls_q"]
+reason = "the status copy stays still until the register side acknowledges the publish toggle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+# An active bank SRAM draws about 1.65 mW in the workload by its Liberty,
+# because its clock is gated whenever it is not read. The requirements take
+# each active SRAM at 3 mW, so every SRAM instance gets 1.4 mW more.
+macro_mw.fakeram_256x64 = 1.4
+
+# Feed points under the bumps of each rail (50 um apart, VSS in the middle of
+# the VDD squares), as the floorplan writes them for this outline.
+sources.VDD = [
+  ["M9", 18.620, 13.580],
+  ["M9", 18.620, 19.580],
+  ["M9", 18.620, 25.580],
+  ["M9", 8.620, 13.580],
+  ["M9", 8.620, 19.580],
+  ["M9", 8.620, 25.580],
+  ["M9", 68.620, 13.580],
+  ["M9", 68.620, 19.580],
+  ["M9", 68.620, 25.580],
+  ["M9", 58.620, 13.580],
+  ["M9", 58.620, 19.580],
+  ["M9", 58.620, 25.580],
+  ["M9", 118.620, 13.580],
+  ["M9", 118.620, 19.580],
+  ["M9", 118.620, 25.580],
+  ["M9", 108.620, 13.580],
+  ["M9", 108.620, 19.580],
+  ["M9", 108.620, 25.580],
+  ["M9", 168.620, 13.580],
+  ["M9", 168.620, 19.580],
+  ["M9", 168.620, 25.580],
+  ["M9", 158.620, 13.580],
+  ["M9", 158.620, 19.580],
+  ["M9", 158.620, 25.580],
+  ["M9", 218.620, 13.580],
+  ["M9", 218.620, 19.580],
+  ["M9", 218.620, 25.580],
+  ["M9", 208.620, 13.580],
+  ["M9", 208.620, 19.580],
+  ["M9", 208.620, 25.580],
+  ["M9", 18.620, 63.580],
+  ["M9", 18.620, 69.580],
+  ["M9", 18.620, 75.580],
+  ["M9", 8.620, 63.580],
+  ["M9", 8.620, 69.580],
+  ["M9", 8.620, 75.580],
+  ["M9", 68.620, 63.580],
+  ["M9", 68.620, 69.580],
+  ["M9", 68.620, 75.580],
+  ["M9", 58.620, 63.580],
+  ["M9", 58.620, 69.580],
+  ["M9", 58.620, 75.580],
+  ["M9", 118.620, 63.580],
+  ["M9", 118.620, 69.580],
+  ["M9", 118.620, 75.580],
+  ["M9", 108.620, 63.580],
+  ["M9", 108.620, 69.580],
+  ["M9", 108.620, 75.580],
+  ["M9", 168.620, 63.580],
+  ["M9", 168.620, 69.580],
+  ["M9", 168.620, 75.580],
+  ["M9", 158.620, 63.580],
+  ["M9", 158.620, 69.580],
+  ["M9", 158.620, 75.580],
+  ["M9", 218.620, 63.580],
+  ["M9", 218.620, 69.580],
+  ["M9", 218.620, 75.580],
+  ["M9", 208.620, 63.580],
+  ["M9", 208.620, 69.580],
+  ["M9", 208.620, 75.580],
+  ["M9", 18.620, 113.580],
+  ["M9", 18.620, 119.580],
+  ["M9", 18.620, 125.580],
+  ["M9", 8.620, 113.580],
+  ["M9", 8.620, 119.580],
+  ["M9", 8.620, 125.580],
+  ["M9", 68.620, 113.580],
+  ["M9", 68.620, 119.580],
+  ["M9", 68.620, 125.580],
+  ["M9", 58.620, 113.580],
+  ["M9", 58.620, 119.580],
+  ["M9", 58.620, 125.580],
+  ["M9", 118.620, 113.580],
+  ["M9", 118.620, 119.580],
+  ["M9", 118.620, 125.580],
+  ["M9", 108.620, 113.580],
+  ["M9", 108.620, 119.580],
+  ["M9", 108.620, 125.580],
+  ["M9", 168.620, 113.580],
+  ["M9", 168.620, 119.580],
+  ["M9", 168.620, 125.580],
+  ["M9", 158.620, 113.580],
+  ["M9", 158.620, 119.580],
+  ["M9", 158.620, 125.580],
+  ["M9", 218.620, 113.580],
+  ["M9", 218.620, 119.580],
+  ["M9", 218.620, 125.580],
+  ["M9", 208.620, 113.580],
+  ["M9", 208.620, 119.580],
+  ["M9", 208.620, 125.580]
+]
+sources.VSS = [
+  ["M9", 43.620, 38.580],
+  ["M9", 43.620, 44.580],
+  ["M9", 43.620, 50.580],
+  ["M9", 33.620, 38.580],
+  ["M9", 33.620, 44.580],
+  ["M9", 33.620, 50.580],
+  ["M9", 93.620, 38.580],
+  ["M9", 93.620, 44.580],
+  ["M9", 93.620, 50.580],
+  ["M9", 83.620, 38.580],
+  ["M9", 83.620, 44.580],
+  ["M9", 83.620, 50.580],
+  ["M9", 143.620, 38.580],
+  ["M9", 143.620, 44.580],
+  ["M9", 143.620, 50.580],
+  ["M9", 133.620, 38.580],
+  ["M9", 133.620, 44.580],
+  ["M9", 133.620, 50.580],
+  ["M9", 193.620, 38.580],
+  ["M9", 193.620, 44.580],
+  ["M9", 193.620, 50.580],
+  ["M9", 183.620, 38.580],
+  ["M9", 183.620, 44.580],
+  ["M9", 183.620, 50.580],
+  ["M9", 243.620, 38.580],
+  ["M9", 243.620, 44.580],
+  ["M9", 243.620, 50.580],
+  ["M9", 233.620, 38.580],
+  ["M9", 233.620, 44.580],
+  ["M9", 233.620, 50.580],
+  ["M9", 43.620, 88.580],
+  ["M9", 43.620, 94.580],
+  ["M9", 43.620, 100.580],
+  ["M9", 33.620, 88.580],
+  ["M9", 33.620, 94.580],
+  ["M9", 33.620, 100.580],
+  ["M9", 93.620, 88.580],
+  ["M9", 93.620, 94.580],
+  ["M9", 93.620, 100.580],
+  ["M9", 83.620, 88.580],
+  ["M9", 83.620, 94.580],
+  ["M9", 83.620, 100.580],
+  ["M9", 143.620, 88.580],
+  ["M9", 143.620, 94.580],
+  ["M9", 143.620, 100.580],
+  ["M9", 133.620, 88.580],
+  ["M9", 133.620, 94.580],
+  ["M9", 133.620, 100.580],
+  ["M9", 193.620, 88.580],
+  ["M9", 193.620, 94.580],
+  ["M9", 193.620, 100.580],
+  ["M9", 183.620, 88.580],
+  ["M9", 183.620, 94.580],
+  ["M9", 183.620, 100.580],
+  ["M9", 243.620, 88.580],
+  ["M9", 243.620, 94.580],
+  ["M9", 243.620, 100.580],
+  ["M9", 233.620, 88.580],
+  ["M9", 233.620, 94.580],
+  ["M9", 233.620, 100.580],
+  ["M9", 43.620, 138.580],
+  ["M9", 43.620, 144.580],
+  ["M9", 43.620, 150.580],
+  ["M9", 33.620, 138.580],
+  ["M9", 33.620, 144.580],
+  ["M9", 33.620, 150.580],
+  ["M9", 93.620, 138.580],
+  ["M9", 93.620, 144.580],
+  ["M9", 93.620, 150.580],
+  ["M9", 83.620, 138.580],
+  ["M9", 83.620, 144.580],
+  ["M9", 83.620, 150.580],
+  ["M9", 143.620, 138.580],
+  ["M9", 143.620, 144.580],
+  ["M9", 143.620, 150.580],
+  ["M9", 133.620, 138.580],
+  ["M9", 133.620, 144.580],
+  ["M9", 133.620, 150.580],
+  ["M9", 193.620, 138.580],
+  ["M9", 193.620, 144.580],
+  ["M9", 193.620, 150.580],
+  ["M9", 183.620, 138.580],
+  ["M9", 183.620, 144.580],
+  ["M9", 183.620, 150.580],
+  ["M9", 243.620, 138.580],
+  ["M9", 243.620, 144.580],
+  ["M9", 243.620, 150.580],
+  ["M9", 233.620, 138.580],
+  ["M9", 233.620, 144.580],
+  ["M9", 233.620, 150.580]
+]
