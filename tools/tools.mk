@@ -32,9 +32,13 @@ EQCHECK_LIBS   = liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIB
 EQCHECK_STRIP := s/,\s*scan_out(\s*\))/$$1/; s/\boutput\s+\[31:0\]\s+scan_out;/wire [31:0] scan_out;/; \
                  s/^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\);\n//mg
 
-# Synthesized against routed netlist, one to one. The pulse guard is off
-# because the scan chains give the first stage of each synchronizer a reader
-# (the next scan input) that the synthesized netlist lacks.
+# Synthesized against routed netlist, one to one; for release 1.1 the
+# netlist just after the scripted edits against the final one.
+EQCHECK_LAYOUT_START = $(if $(filter 1,$(ECO)),$(BUILD)/5_0_edits.v,$(BUILD)/1_synth.v)
+
+# The pulse guard is off because the scan chains give the first stage of
+# each synchronizer a reader (the next scan input) that the synthesized
+# netlist lacks.
 define EQCHECK_LAYOUT_JOB
 input_paths: [in/synth.v, in/net.v]
 verilog_design1_top: $(DESIGN_TOP)
@@ -51,7 +55,7 @@ endef
 
 .PHONY: equivalence
 equivalence: export EQCHECK_LAYOUT = $(EQCHECK_LAYOUT_JOB)
-equivalence: $(BUILD)/5_route.v $(BUILD)/1_synth.v $(EQCHECK_JOB)
+equivalence: $(BUILD)/5_route.v $(BUILD)/1_synth.v $(EQCHECK_LAYOUT_START) $(EQCHECK_JOB)
 	@set -e; folder=$$(realpath $(BUILD))/eqcheck; \
 	rm -rf $$folder; mkdir -p $$folder/in $$folder/layout/in; \
 	gatesyn ref --top $(DESIGN_TOP) $(if $(LANES),-G LANES=$(LANES)) $(addprefix -I ,$(RTL_INCLUDE)) \
@@ -59,7 +63,7 @@ equivalence: $(BUILD)/5_route.v $(BUILD)/1_synth.v $(EQCHECK_JOB)
 	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -20 $$folder/ref.log; exit 1; }; \
 	perl -0pe '$(EQCHECK_STRIP)' $(BUILD)/5_route.v > $$folder/in/net.v; \
-	perl -0pe '$(EQCHECK_STRIP)' $(BUILD)/1_synth.v > $$folder/layout/in/synth.v; \
+	perl -0pe '$(EQCHECK_STRIP)' $(EQCHECK_LAYOUT_START) > $$folder/layout/in/synth.v; \
 	cp $$folder/in/net.v $$folder/layout/in/net.v; \
 	cp -r $(BUILD)/synth_hints $$folder/in/; \
 	{ cat $(EQCHECK_JOB); echo "threads: $(THREADS)"; echo "$(EQCHECK_LIBS)"; } > $$folder/job.yaml; \
