@@ -42,8 +42,8 @@ RUN := taskset -c $(CPUS)
 # ----------------------------------------------------------------------------
 DESIGN_JSON ?= design.json
 DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
-RTL_FILES   ?= $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
-RTL_INCLUDE ?= $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
+RTL_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
+RTL_INCLUDE := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
 FUNC_SDC    := constraints/epc_engine_func.sdc
 SHIFT_SDC   := constraints/epc_engine_shift.sdc
 PORTS_SDC   := constraints/epc_engine_ports.sdc

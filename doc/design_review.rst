@@ -236,3 +236,89 @@ recorded in runs/.
      - minor
      - The route and repair stages extract with ``-for_timing``.
      - route and repair reports, within 4 ps of sign-off (runs/margins.rst)
+   * - E1
+     - Bounds on cells added and nets rerouted taken from the logic
+       difference alone would fail a correct change, since scan links,
+       clock connections and hold buffers add cells and nets.
+     - serious
+     - The bounds of the change's sign-off add four parts: the logic
+       difference, two nets for each new scan flop, the clock connections
+       and a hold allowance read before repair (runs/eco_1_1.rst).
+     - change sign-off, goals
+   * - E2
+     - A new fit flop stitched into the nearest chain can land on a
+       clk_cfg chain in the east strip.
+     - serious
+     - New flops join only chains 0 to 29, the clk_core chains, each at
+       most 500 flops.
+     - change run (chains listed), ``check-scan`` and the change's
+       ``crossings``
+   * - E3
+     - One more flop on a chain of 457 gives an even length, and one on
+       458 an odd one, whose pattern returns inverted.
+     - serious
+     - The change writes the chain report anew, and the shift check reads
+       each chain's length from it.
+     - ``check-scan`` on the change's netlist
+   * - E4
+     - A new site-store bit hung on the gate of the next entry is written
+       with the wrong site.
+     - serious
+     - Each new register takes the clock net of a sibling bit under the
+       gate whose registers match the resynthesis, all sibling gates of
+       one enable, else the run stops.
+     - change run (clock list), ``equiv`` and ``rtl``, ``edge_last``
+   * - E5
+     - At PITCH 0 a rule read on the register's value never flags a last
+       site.
+     - serious
+     - ``edge_last`` is the site generator's own last-site flag, made
+       with the pitch in use, 0 taken as 1 (specification 4.3).
+     - ``edge_last`` (PITCH 0 case)
+   * - E6
+     - Repair that resizes cells in place moves neighbours in
+       legalization.
+     - serious
+     - Kept cells are left untouched by repair; setup repair sizes new
+       cells only, hold repair inserts buffers, and kept cells are locked
+       while new ones are legalized.
+     - change sign-off, ``cells_moved`` 0
+   * - E7
+     - Each new flop put in front of the nearest chain flop changes that
+       kept flop's scan input, which the frozen logic comparison counts
+       as a change of a kept register.
+     - minor
+     - New flops join at a chain's end; only the twelve lengthened
+       chains' scan outputs change, and they are named in the frozen
+       table.
+     - change sign-off, ``frozen``
+   * - E8
+     - The whole fan-in cone of each changed register, copied from the
+       resynthesis, was 329 cells and missed setup by 184 ps before
+       repair; with its nets reused where the routed netlist already
+       carries their values, kept control nets took up to 16 new loads and
+       missed by 250 ps.
+     - serious
+     - The cone stops at nets whose simulated values match a net of the
+       routed netlist (65,536 biased patterns), and every kept net that
+       the patch reads is tapped by one buffer beside its driver; 71 cone
+       cells and 144 taps, no setup repair buffer.
+     - change run (runs/eco_1_1.rst), patch proof
+   * - E9
+     - Values matched on 1,024 unbiased patterns took a register-read
+       term for equal, because a read of address 0 never came up, and the
+       patched netlist failed its proof at ``cfg_rdata[0]``.
+     - serious
+     - Patterns in batches biased from 1/256 to 255/256; the patch is
+       used only after the patched routed netlist is proved against the
+       RTL of 1.1.
+     - patch proof (``diff/proof.ok``)
+   * - E10
+     - The hand-off models of 1.0 read hold at ``cfg_wdata[10]`` 15.65
+       ps more pessimistic than the netlist, because the place-and-route
+       timer times two inputs of a gate on one net as switching together
+       and sign-off times them one at a time.
+     - minor
+     - The models of 1.1 are written with those inputs timed one at a
+       time, and read back with 2 ps of pessimism allowed.
+     - ``check-views`` on 1.1 (integration notes, section 10)

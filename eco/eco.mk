@@ -33,9 +33,7 @@ $(BUILD)/1_synth.sum: $(ECO_SRC)/applied
 
 # The start is the final database of 1.0, built in its own folder.
 $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v: FORCE
-	# The sources of 1.1 must not reach the build of 1.0 through the
-	# environment.
-	env -u RTL_FILES -u RTL_INCLUDE $(MAKE) --no-print-directory ECO= final
+	$(MAKE) --no-print-directory ECO= final
 
 # ----------------------------------------------------------------------------
 # Logic difference
@@ -76,3 +74,8 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route
 	cp $(RELEASE_BUILD)/bump_sources.toml $(BUILD)/
 
 endif
+
+# The bench of 1.1 on the RTL of 1.0: its new checks must fail there.
+.PHONY: eco-bench-on-1.0
+eco-bench-on-1.0: $(ECO_SRC)/applied
+	SIM_CPUS=$(CPUS) tests/cases/edge_last_on_1_0.sh

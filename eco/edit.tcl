@@ -42,10 +42,19 @@ proc is_fill {inst} {
   regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
 }
 
+# A net's wiring is known by its length and the size of its record.
+proc wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  list [$wire getLength] [$wire count]
+}
+
 set start_pins [dict create]
+set start_wiring [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set start_pins [$net getName] [net_pins $net]
+  dict set start_wiring [$net getName] [wiring $net]
 }
 set start_cells [dict create]
 set start_fill {}
@@ -292,8 +301,10 @@ foreach inst $new_registers {
 dict for {index members} $joining {
   set flops [dict get $chain_flops $index]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
+  # The port keeps a net of its own name, so the old link is renamed.
   set net [$scan_out getNet]
   $scan_out disconnect
+  $net rename "${::prefix}scan_link_$index"
   lassign [[lindex $flops end] getLocation] x y
   while {[llength $members]} {
     set best inf
@@ -318,6 +329,7 @@ dict for {index members} $joining {
     note [format "scan: %s at the end of chain %d, %.1f um from the flop before it" [$next getName] \
       $index [expr {double($best) / $dbu}]]
   }
+  $net rename [$scan_out getName]
   $scan_out connect $net
   dict set chain_flops $index $flops
 }
@@ -513,6 +525,18 @@ note "routing: $rerouted kept nets with changed pins, $new_nets new nets"
 lassign [split $::route(signal) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $::reports/eco_route_drc.rpt
+# Kept nets with the same pins whose wiring the router changed on its way.
+set disturbed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_wiring $name] || [dict get $start_pins $name] ne [net_pins $net]} continue
+  if {[dict get $start_wiring $name] ne [wiring $net]} {
+    incr disturbed
+    puts $log "disturbed: $name"
+  }
+}
+note "routing: the router changed the wiring of $disturbed kept nets whose pins did not change"
+
 set violations 0
 if {[file exists $::reports/eco_route_drc.rpt]} {
   set channel [open $::reports/eco_route_drc.rpt]

@@ -7,6 +7,11 @@
         report-clock-tree
 
 PYTHON_EXE  ?= python3
+
+# Sign-off configuration of the build: 1.0, or 1.1 with ECO=1.
+SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(DESIGN_TOP))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+OWN_LOGS       := build/signoff/$(SIGNOFF_NAME)_own
 VIEWS_DIR   := $(BUILD)/views
 export VIEWS_DIR
 export LIB_TYPICAL := $(subst _SS_,_TT_,$(LIB_SLOW))
@@ -47,7 +52,15 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 # Each corner and each mode is written in a session of its own.
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v _func.sdc _shift.sdc \
                 $(foreach tag,ss tt ff,_$(tag).lib _$(tag).spef))
-VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORTS_SDC)
+VIEW_INPUTS = $(BUILD)/6_final.odb flow/views.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORTS_SDC) \
+              $(if $(filter 1,$(ECO)),$(FLOW_HOOKS)/views_model.tcl)
+
+# The models of 1.1 are written with the model hook, and read back with
+# 2 ps of pessimism allowed instead of 20 (integration notes, section 10).
+ifeq ($(ECO),1)
+export VIEW_HOOK      := views_model.tcl
+export CHECK_PESSIMISM := 2.0
+endif
 
 views: $(VIEW_FILES)
 
@@ -112,7 +125,7 @@ report-clock-tree: scripts/report_clock_tree.tcl $(CHECK_SOURCES)
 # Workload power of the routed layout at SS, TT and FF, one corner a session,
 # with the sign-off's activity. POWER_OUT takes the reports.
 POWER_OUT      ?= $(BUILD)/reports
-POWER_ACTIVITY ?= build/signoff/$(DESIGN_TOP)/activity/activity.tcl
+POWER_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 
 .PHONY: report-power
 report-power: scripts/report_power_corners.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef
@@ -137,7 +150,7 @@ check-views: scripts/check_views.sh scripts/check_views.tcl $(CHECK_SOURCES) flo
 	  VIEW_CMD="$(RUN) $(VIEW_CMD) -threads $(THREADS)" scripts/check_views.sh
 
 # Simulations of the RTL and of the routed netlist.
-SIM_CHECKS := CHECK_DIR=build/signoff/checks SIM_CPUS=$(CPUS)
+SIM_CHECKS := CHECK_DIR=build/signoff/$(SIGNOFF_NAME)_checks SIM_CPUS=$(CPUS) DESIGN_JSON=$(DESIGN_JSON)
 
 check-scan: $(BUILD)/5_route.v
 	$(SIM_CHECKS) scripts/check_scan.sh $< $(BUILD)/reports/scan_chains.txt
@@ -160,17 +173,24 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    := check-final check-slvt check-outline check-pass-through check-taps \
                  check-route equivalence check-scan check-xstate check-latency check-views
 
-signoff: $(BUILD)/6_final.gds views
-	@mkdir -p build/signoff
+.PHONY: signoff-build
+signoff: signoff-build
+	@echo "=== release 1.1, the change on the routed database of 1.0"
+	@$(MAKE) --no-print-directory ECO=1 signoff-build
+
+# One build's sign-off: 1.0 by default, 1.1 with ECO=1. The logs of the own
+# checks go to build/signoff/NAME_own.
+signoff-build: $(BUILD)/6_final.gds views
+	@mkdir -p $(OWN_LOGS)
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
-	  elif grep -qs "^$$check\b" signoff/pending; then \
-	    echo "OPEN  $$check  (build/signoff/$$check.log)"; \
+	  elif grep -qs "^$(SIGNOFF_NAME):$$check\b" signoff/pending; then \
+	    echo "OPEN  $$check  ($(OWN_LOGS)/$$check.log)"; \
 	  else \
-	    echo "FAIL  $$check  (build/signoff/$$check.log)"; status=1; \
+	    echo "FAIL  $$check  ($(OWN_LOGS)/$$check.log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

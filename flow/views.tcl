@@ -71,6 +71,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+
+  # The views of 1.1 take the tool settings of the model hook, which times
+  # the inputs of a gate that share a net one at a time, as sign-off does.
+  # Release 1.0's views were written without it and rebuild as shipped.
+  if {[info exists ::env(VIEW_HOOK)]} { source [file join $::env(FLOW_HOOKS) $::env(VIEW_HOOK)] }
   write_timing_model -library_name epc_engine_$tag [file join $views epc_engine_$tag.lib]
   report_worst_slack -max
   report_worst_slack -min

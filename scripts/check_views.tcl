@@ -12,9 +12,11 @@ set design epc_engine
 # Optimism of the model against the netlist, in ps: the 4 fF load falls
 # between two table points, and the tables carry two decimals.
 set optimism_limit 1.0
-# Pessimism of the model, in ps. Hold at some register port inputs and at
-# edge_tvalid reads up to 17 ps worse in the model than in the netlist.
-set pessimism_limit 20.0
+# Pessimism of the model, in ps. The models of 1.0 time the tied inputs of
+# some gates as switching together, so hold at register port inputs reads
+# up to 17 ps worse than in the netlist; those of 1.1 are timed as the
+# netlist is, and CHECK_PESSIMISM brings the limit to 2 ps.
+set pessimism_limit [expr {[info exists ::env(CHECK_PESSIMISM)] ? $::env(CHECK_PESSIMISM) : 20.0}]
 
 proc stop {message} {
   puts "FAIL: $message"

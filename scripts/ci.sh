@@ -47,6 +47,16 @@ step equivalence make equivalence
 step views      make views check-views
 
 # ----------------------------------------------------------------------------
+# Release 1.1, the change on the routed database of 1.0
+# ----------------------------------------------------------------------------
+step eco-sources  make eco-sources
+step eco-function signoff run signoff/epc_engine_eco.toml --only lock,design,bench \
+                    --out build/signoff/ci_eco_function -j 4
+step eco-on-1.0   make eco-bench-on-1.0
+step eco-route    make ECO=1 route
+step eco-routed   make ECO=1 check-route
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
