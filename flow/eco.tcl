@@ -18,7 +18,10 @@ run_hook eco_start
 # higher.
 set extraction [list -ext_model_file $::platform/rcx_patterns.rules]
 remove_fillers
-repair_routed_timing -setup_margin 15 -hold_margin 12 -extract_args $extraction
+
+# The place-and-route tool repairs and routes again in rounds with its own
+# command, which the stage's repair hook holds.
+run_hook eco_repair
 
 # ----------------------------------------------------------------------------
 # Fill
