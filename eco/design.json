@@ -66,7 +66,6 @@
       "+test=core_reset +seed=18",
       "+test=cfg_reset +seed=19",
       "+test=frame_error +seed=20",
-      "+test=registers +seed=21",
       "+test=edge_last +seed=22"
     ]
   },

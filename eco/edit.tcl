@@ -233,6 +233,17 @@ set register_gate [dict create]
 source $::env(ECO_EDITS)
 note "edits: [llength $changed_registers] changed registers, [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $tap_cells] tap buffers"
 set new_cells [concat $new_cells $tap_cells]
+
+# A tap drives all the new loads of its net, up to sixteen site-store bits
+# across the store, so its size follows its load count.
+foreach buffer $tap_cells {
+  set loads [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}]
+  set size [expr {$loads <= 4 ? "BUFx2" : ($loads <= 10 ? "BUFx4" : "BUFx8")}]
+  if {$size ne "BUFx2"} {
+    $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_R]
+    note "tap: [$buffer getName] drives $loads loads, sized $size"
+  }
+}
 dict for {inst gate} $register_gate {
   note "clock: [$inst getName] from gate [lindex $gate 0], the net of sibling [lindex $gate 1]"
 }
@@ -277,7 +288,8 @@ note "scan: [dict size $chain_of] flops on $::scan(chains) chains before the cha
 
 # Each new flop joins the chain of its own clock that passes nearest, at the
 # chain's end, so no kept flop gets a new scan input: the chain's old last
-# flop feeds the new flops, and the last of them drives the scan output.
+# flop feeds the new flops, and the last of them drives the scan output's
+# buffer.
 set joining [dict create]
 foreach inst $new_registers {
   lassign [$inst getLocation] x y
@@ -301,10 +313,18 @@ foreach inst $new_registers {
 dict for {index members} $joining {
   set flops [dict get $chain_flops $index]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  # The port keeps a net of its own name, so the old link is renamed.
-  set net [$scan_out getNet]
-  $scan_out disconnect
-  $net rename "${::prefix}scan_link_$index"
+  # The port and its output buffer stay; the buffer's input moves from the
+  # old last flop to the last new one.
+  set port_buffer ""
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "eco: scan_out\[$index\] has no output buffer"
+  }
+  set buffer_input [$port_buffer findITerm A]
+  set net [$buffer_input getNet]
+  $buffer_input disconnect
   lassign [[lindex $flops end] getLocation] x y
   while {[llength $members]} {
     set best inf
@@ -329,8 +349,7 @@ dict for {index members} $joining {
     note [format "scan: %s at the end of chain %d, %.1f um from the flop before it" [$next getName] \
       $index [expr {double($best) / $dbu}]]
   }
-  $net rename [$scan_out getName]
-  $scan_out connect $net
+  $buffer_input connect $net
   dict set chain_flops $index $flops
 }
 
@@ -553,5 +572,12 @@ report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_c
   -format end > $::reports/eco_hold_after.txt
 note [format "timing after routing: setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 note "cells: [llength $new_cells] cone cells, [llength $new_registers] registers, [llength $repair_cells] repair buffers, [moved_cells] kept cells moved"
+
+# The route check reads the design rule report and the slack summary of the
+# stage, as it does at 1.0.
+drt::check_drc -output_file $::reports/5_route_drc.rpt
+report_worst_slack -max > $::reports/5_route_summary.txt
+report_worst_slack -min >> $::reports/5_route_summary.txt
+report_tns >> $::reports/5_route_summary.txt
 close $log
 save_stage 5_route
