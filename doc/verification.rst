@@ -485,3 +485,70 @@ The items below are not checked by the bench.
 - Values of ``LANES`` other than the default.
 - Capture through the scan chains. The shift simulation checks only the
   chains themselves.
+
+13 Release 1.1
+==============
+
+Release 1.1 adds ``edge_last`` (record bit 63) and the ID 0x45504302
+(specification, section 17). Its model and bench are a patch on those of
+1.0, applied with the RTL's to a copy in the build folder, and its design
+description keeps twelve runs: ``+test=edge_last +seed=22`` takes the
+place of the second registers run (seed 21), since the sign-off command
+accepts twelve. The registers test still runs at seed 16.
+
+The model sets ``edge_last`` on site i of a descriptor when
+(i + 1) x P > length, with P the pitch that the list was sent with (0
+taken as 1), and on every empty record. Every run compares whole records
+with the model, bit 63 included. A second check works from the accepted
+descriptors and the pitch of each list alone, without the model: on every
+record it checks ``edge_last``, the edge ID, the site index and ``empty``,
+that ``res_tlast`` never comes without ``edge_last``, and at the end of a
+run that no accepted descriptor was left without its closing record. A
+core reset clears its queue.
+
+The ``edge_last`` run covers each case below and fails if one is not
+reached. The counts are those of seed 22 in Verilator.
+
+=================================================================  ======
+Case                                                               Hits
+=================================================================  ======
+One-site edge                                                      17
+Length an exact multiple of the pitch                              18
+PITCH 0                                                            6
+Length 4095 at pitch 1 (site 4095 closes)                          1
+PITCH 4095 and 2048, where (i + 1) x P needs 13 bits               4
+Empty descriptor in mid-list                                       3
+PITCH change committed between two lists                           6
+``edge_last`` record held by ``res_tready`` low (cycles)           34
+Core reset with an edge half walked                                1
+=================================================================  ======
+
+The PITCH change is committed while the first list is stopped by a full
+result FIFO, and at least 73 of its sites are issued after the update,
+so a rule read on the register's value instead of the pitch in use would
+fail there. The core reset comes 40 records into a 256-site edge, and
+both senders then restart at beat 0 and at the first descriptor.
+
+``make eco-bench-on-1.0`` (``tests/cases/edge_last_on_1_0.sh``, also a CI
+step) runs the bench of 1.1 against the frozen RTL of 1.0 and passes only
+when each run fails on exactly what changed:
+
+===================================  ==========================================
+Run                                  First error on the RTL of 1.0
+===================================  ==========================================
+``+test=edge_last +seed=22``         edge_last 0 on site 0 of a descriptor of
+                                     length 0, expected 1
+``+test=workload +seed=1``           edge_last 0 on site 5 of a descriptor of
+                                     length 95 at pitch 16, expected 1
+``+test=registers +seed=16``         register 00 reads 45504301, expected
+                                     45504302
+===================================  ==========================================
+
+Three scratch copies of the new bench were each seen to fail on the RTL
+of 1.1: with the 4095-site edge shortened to 4094 (a case not reached),
+with one edge ID altered in the bench's record of accepted descriptors,
+and with the new check never called (no record checked, descriptors left
+unclosed). The copies were not kept. Weak points of the new check: it
+takes the pitch from the bench's own record of what was committed, as the
+model does, not from a register read; and the latency, four-state and scan
+benches read neither bit 63 nor the ID and were run unchanged.
