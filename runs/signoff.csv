@@ -14,3 +14,18 @@ epc_engine,setup_slack_ns,0.024006
 epc_engine,synth_cells,61294
 epc_engine,timed_endpoints,62369
 epc_engine,wire_length_um,827186
+epc_engine_eco,bench_cycles,2277
+epc_engine_eco,bench_sustained_pct,61.98
+epc_engine_eco,cell_area_um2,11726.6
+epc_engine_eco,core_area_um2,39366
+epc_engine_eco,die_area_um2,40422.8
+epc_engine_eco,excepted_endpoints,4614
+epc_engine_eco,exceptions,18
+epc_engine_eco,hold_slack_ns,0.01268
+epc_engine_eco,max_delays_ns,14.714
+epc_engine_eco,period_ns,0.714
+epc_engine_eco,power_mw,71.1524
+epc_engine_eco,setup_slack_ns,0.024006
+epc_engine_eco,synth_cells,60803
+epc_engine_eco,timed_endpoints,62514
+epc_engine_eco,wire_length_um,830564
