@@ -183,8 +183,8 @@ doc/epc_engine_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
 	magick $(BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@
 
-# The sign-off configuration ends with the feed points of its [power] table,
-# which this takes anew from the bump map of the last floorplan.
+# The shared sign-off settings end with the feed points of their [power]
+# table, which this takes anew from the bump map of the last floorplan.
 bumps: $(BUILD)/2_floorplan.def
 	sed -i '/^sources\.VDD/,$$d' signoff/epc_engine.common.toml
 	cat $(BUILD)/bump_sources.toml >> signoff/epc_engine.common.toml

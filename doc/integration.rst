@@ -17,13 +17,26 @@ records leave the east edge for the aggregator, and a 288-bit bus passes
 through it from the defect-detection engine to the south to the frame
 aggregator to the north.
 
-The figures of sections 4.2, 7, 8.3 and 10.3 come from the release
-build of commit 732c82e (runs/release_1_0.rst) and its sign-off output.
-The model ranges of section 4.2 and the port margins of section 10.1
-were read on the signed-off build of commit b0921fe
-(runs/signoff_second.rst), whose pins, budgets and floorplan are the
-same, and were not read again on the release build. Figures through the SRAMs rest on their typical-only
-Liberty view and are estimates.
+These notes describe release 1.1, whose hand-off views are built in
+build/epc_engine_eco. Release 1.1 is an engineering change on the routed
+layout of release 1.0, and the views of 1.0 still ship in
+build/epc_engine. At the ports the two releases differ in two values
+only. Record bit 63 (``res_tdata[63]``) carries ``edge_last`` in 1.1 and
+is always 0 in 1.0, and the ID register reads 0x45504302 in 1.1 and
+0x45504301 in 1.0 (interface document, section 9). Pins, outline, port
+budgets, clocks and power grid are the same. Inside, 1.1 adds 28 flops,
+which lengthen twelve scan chains (section 7).
+
+The clock arrivals and skew of section 4.2, the scan figures of section
+7, the drop and TT power of section 8.3 and the port margins of section
+10.1 come from the release run of 1.1, ``make signoff`` on a fresh clone
+of commit e479ce8 (runs/release_1_1.rst). The model ranges of section 4.2
+were read in the Liberty views of 1.1, the SS and FF power of section 8.3
+was computed on the 1.1 layout with the activity of the same sign-off on
+an identical build (the final DEF has the same checksum), and section
+10.3 gives the read-back of the views of 1.1 in the release run. Figures given
+for 1.0 come from its release build. Figures through the SRAMs rest on
+their typical-only Liberty view and are estimates.
 
 2 Outline and placement
 =======================
@@ -147,24 +160,25 @@ three times as fast as ``clk_cfg``.
 
 Each tree is built inside the block from its pin. The table below gives
 the mean arrival at the port registers, which is the reference of every
-port budget, as the sign-off timing measured it (figures
+port budget, as the release sign-off of 1.1 measured it (figures
 ``clock_arrival_*``, midway between early and late arrival, with the 5%
-derates). The range is that of the Liberty model's clock tree path for a
-rising clock with no slew at the pin.
+derates). The range is that of the clock tree path in the Liberty models
+of 1.1 for a rising clock with no slew at the pin. The models of 1.0 give
+the same ranges within 0.3 ps.
 
 =========  ======  ===========  =============================
 Clock      Corner  Mean, ps     Model range, ps
 =========  ======  ===========  =============================
-clk_core   SS      248.3        204.8 to 266.4
-clk_core   TT      186.1        154.7 to 200.5
-clk_core   FF      151.6        127.2 to 164.1
-clk_cfg    SS      97.3         74.4 to 84.9
-clk_cfg    TT      69.9         56.2 to 64.1
-clk_cfg    FF      55.3         45.9 to 52.9
+clk_core   SS      248.3        217.7 to 263.7
+clk_core   TT      186.1        162.4 to 199.6
+clk_core   FF      151.6        131.9 to 164.2
+clk_cfg    SS      97.4         66.7 to 78.3
+clk_cfg    TT      70.0         50.8 to 59.7
+clk_cfg    FF      55.3         42.0 to 49.3
 =========  ======  ===========  =============================
 
-The register skew on port paths at the slow corner is 12.4 ps for
-``clk_core`` and 2.0 ps for ``clk_cfg``.
+The register skew on port paths at the slow corner is 12.5 ps for
+``clk_core`` and 1.9 ps for ``clk_cfg``.
 
 4.3 The top's tree
 ------------------
@@ -178,7 +192,7 @@ north aggregator) by the mean of section 4.2, 248.3 ps at SS. The same holds for
 by 97 ps from SS to FF, so the top's branch to the neighbours should be
 built from the same buffers and layers as the engine's tree, to follow it
 across corners. Any difference at FF comes straight out of the input hold
-margins of section 10, which are 7.1 to 14.6 ps at FF.
+margins of section 10, which are 19.0 to 26.2 ps at FF.
 
 5 Port budgets
 ==============
@@ -267,19 +281,30 @@ The block holds 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``.
 ``test_mode`` lets the reset pins drive both domains past their
 synchronizers. Both are low in functional use. Shift runs at 100 MHz on
 both clocks (10 ns). The kit's scan flop has only an inverted output, so a
-chain of odd length returns its pattern inverted. The chains are given in
-the table below.
+chain of odd length returns its pattern inverted. The length of each chain
+of release 1.1 is given in the table below.
 
-===========  ==========  ===============  ===================
-Chains       Clock       Flops a chain    Flops in all
-===========  ==========  ===============  ===================
-0 to 29      clk_core    457 or 458       13,715
-30, 31       clk_cfg     260              520
-===========  ==========  ===============  ===================
+========  ==========  ==================================================
+Flops     Clock       Chains
+========  ==========  ==================================================
+457       clk_core    0, 3 to 8, 14, 15, 17, 21, 23, 25 to 27
+458       clk_core    9, 10, 13, 16, 18, 20, 22, 28, 29
+459       clk_core    11, 12, 19, 24
+464       clk_core    2
+466       clk_core    1
+259       clk_cfg     30
+261       clk_cfg     31
+========  ==========  ==================================================
 
-Chains 5, 11, 17, 23 and 29 hold 458 flops and the other ``clk_core``
-chains 457. In shift mode the worst setup slack at SS is 6.7 ns and the
-worst hold slack at FF is 13.3 ps.
+The ``clk_core`` chains hold 13,743 flops in all and the ``clk_cfg``
+chains 520. Release 1.1 appends its 28 new flops at the ends of chains 1,
+2, 11, 12, 13, 16, 18, 19, 20, 22, 24 and 28, nine of them on chain 1 and
+seven on chain 2. In release 1.0 these chains are shorter by those flops,
+so that every ``clk_core`` chain holds 457 flops except chains 9, 10, 12,
+19 and 29 with 458. A pattern set must therefore match the release that
+the ID register reports. In shift mode the worst setup slack at SS is
+6.71 ns and the worst hold slack at FF is 12.7 ps, the latter on the scan
+input of a flop added in 1.1.
 
 8 Power
 =======
@@ -327,8 +352,9 @@ bumps, so the chip's bumps must stand at these points over each engine.
 
 The sign-off takes every SRAM at 1.4 mW above its Liberty power, which
 brings the least loaded active bank to 3.02 mW against the 3 mW that the
-requirements take for an active SRAM. The block's own static drop at TT
-is given in the table below.
+requirements take for an active SRAM. The block's own static drop at TT,
+as the release sign-off of 1.1 computed it, is given in the table
+below.
 
 =====================================  ==============================
 Rail                                   Drop
@@ -343,18 +369,18 @@ must keep its own share between the bumps and the engine's M9 within
 0.30% (2.1 mV) on VSS and 0.52% (3.6 mV) on VDD.
 
 The power on the testbench's workload is given for each corner in the
-table below. The TT figure is that of the sign-off. The SS and FF figures
-were computed on the same layout, with the sign-off's switching activity,
-that corner's cell libraries and SPEF, and the 1.4 mW added to each SRAM,
-by ``make report-power`` in a session of the place-and-route tool that
-gave 71.8 mW at TT. The SRAM has a typical
+table below. The TT figure is that of the release sign-off of 1.1. The
+SS and FF figures were computed on the 1.1 layout, with that sign-off's
+switching activity, that corner's cell libraries and SPEF, and the 1.4 mW
+added to each SRAM, by ``make ECO=1 report-power`` in a session of the
+place-and-route tool, which gave 71.9 mW at TT. The SRAM has a typical
 view only, so its 40.2 mW is the same at every corner.
 
 ======  ===========  ===========  ===========
 Corner  Power, mW    SRAMs, mW    Leakage, mW
 ======  ===========  ===========  ===========
 SS      66.9         40.2         3.5
-TT      71.1         40.2         2.5
+TT      71.2         40.2         2.5
 FF      80.8         40.2         2.4
 ======  ===========  ===========  ===========
 
@@ -363,9 +389,11 @@ Leakage includes 2.3 mW of the SRAMs' typical view.
 9 Hand-off views
 ================
 
-``make gds views`` builds the hand-off set from the final database in
-build/epc_engine, the GDS as 6_final.gds and the rest in views/. The
-table below gives each file and how it is made.
+``make ECO=1 gds views`` builds the hand-off set of release 1.1 from its
+final database in build/epc_engine_eco, the GDS as 6_final.gds and the
+rest in views/. ``make gds views`` builds the set of release 1.0 in
+build/epc_engine with the same files. The table below gives each file and
+how it is made.
 
 =============================  ==================================================
 File                           Contents and making
@@ -380,7 +408,9 @@ epc_engine.lef                 abstract with the outline, the signal pins, VDD
 epc_engine_ss.lib,             timing model of one corner, each written in a
 epc_engine_tt.lib,             session of its own with only that corner's
 epc_engine_ff.lib              Liberty loaded, from a copy of the functional
-                               constraints without ``set_driving_cell``
+                               constraints without ``set_driving_cell``,
+                               in 1.1 with the inputs of a gate that share
+                               a net timed one at a time
 epc_engine.v                   final netlist without fill, decap and tap cells
 epc_engine_ss.spef,            extracted parasitics, the same in all three
 epc_engine_tt.spef,            files because the kit has one set of extraction
@@ -401,43 +431,52 @@ but their delay arcs (clock to output, reset to output) are not derated.
 The top's 5% cell derate must therefore apply to the engine's instance as
 to any cell, and no ``-cell_check`` derate may be set on it.
 
+The models of 1.1 time the inputs of a gate that share a net one at a
+time, as the sign-off times them. Those of 1.0 were written with such
+inputs switching together, which leaves some register port inputs
+pessimistic (section 10.3).
+
 10 Port margins
 ===============
 
 10.1 Margins alone
 ------------------
 
-The sign-off timing of the block alone gives the worst slacks below
-against the budgets of section 5, with the port register at the mean
-arrival, in the functional mode.
+The release sign-off of 1.1 gives the worst slacks below against the
+budgets of section 5, with the port register at the mean arrival, in the
+functional mode.
 
 =======================  ===========  ===========  ===========  ===========
 Ports                    Setup SS     Hold SS      Setup FF     Hold FF
 =======================  ===========  ===========  ===========  ===========
-pix_*, edge_* inputs     83.6         35.0         224.2        8.6
-pix_tready, edge_tready  174.1        177.9        293.4        85.6
-res_tready               14.8         42.8         145.4        14.6
-res_* outputs            42.4         106.8        172.5        53.5
-pt_in                    152.4        43.5         263.2        12.1
-pt_out                   131.4        118.6        259.4        52.8
-cfg_* inputs             1,768.2      41.4         2,070.6      12.6
-cfg_ack, cfg_rdata       1,929.8      145.0        2,159.3      63.3
-scan_in                  180.5        25.2         291.2        7.1
-scan_out                 141.0        114.5        269.4        48.9
+pix_*, edge_* inputs     80.4         50.9         227.7        21.5
+pix_tready, edge_tready  134.1        166.7        268.4        75.9
+res_tready               26.4         56.0         153.9        26.2
+res_* outputs            106.7        112.9        207.9        56.4
+pt_in                    126.7        72.0         253.3        22.3
+pt_out                   143.5        113.0        268.2        44.7
+cfg_* inputs             1,703.1      55.4         2,048.1      19.0
+cfg_ack, cfg_rdata       1,767.6      151.3        2,084.9      65.8
+scan_in                  135.5        65.7         267.5        21.5
+scan_out                 152.8        119.9        280.3        51.8
 =======================  ===========  ===========  ===========  ===========
 
 All figures are in ps. The setup slack of the result outputs is that of
 ``rst_core_n`` to ``res_tvalid``, which must reach the port within one
-period less the output budget. Inside the block the worst setup slack
-was then 4.6 ps at SS and the worst hold slack 6.5 ps at FF; at the
-release they are 24.0 ps and 13.3 ps.
+period less the output budget. The sign-off keeps only the worst path
+into each register, so an input counts in its group only where it starts
+that path. At setup this leaves out ``cfg_req``, ``cfg_wdata[15:0]``,
+``cfg_addr[2]`` and ``cfg_addr[6:4]`` at both corners, and at hold
+``cfg_addr[2:1]`` and ``cfg_addr[7:4]`` at SS and every ``cfg_addr`` bit
+at FF. Inside the block the worst setup slack is 24.0 ps at SS and the
+worst hold slack 12.7 ps at FF.
 
 10.2 Flat timing at the chip
 ----------------------------
 
 Timed flat with the chip, hold paths inside a block read a few ps worse
-than in the block alone. The engine keeps 13.3 ps of internal hold at FF
-and 7.1 to 14.6 ps at its inputs, so flat timing should expect internal
+than in the block alone. The engine keeps 12.7 ps of internal hold at FF
+and 19.0 to 26.2 ps at its inputs, so flat timing should expect internal
 hold slack near zero in the engine, and any miss at an input must be
 repaired at the top, in front of the engine. Setup and hold at the ports
 move by the top's skew against the mean arrival of section 4.3.
@@ -445,41 +484,52 @@ move by the top's skew against the mean arrival of section 4.3.
 10.3 Model against netlist
 --------------------------
 
-``make check-views`` reads the hand-off set as the integrator will. It
-checks the LEF's size against the final DEF's die, every pin against its
-group's edge, layer and spacing in the pin order file and each
-pass-through bit's offset, and loads each corner's Liberty with the LEF
-in OpenROAD. At SS and FF it then times the model alone and the block's
-own netlist with its SPEF, both with the driverless copy of the
-functional constraints, and compares the worst setup and hold slack at
-every port. Port delays count from the clock pin in both, because the
-model has no registers to take a mean arrival from and carries the
-insertion delay inside its arcs.
+``make ECO=1 check-views`` reads the hand-off set of 1.1 as the integrator
+will, and ``make check-views`` that of 1.0. It checks the LEF's size
+against the final DEF's die, every pin against its group's edge, layer and
+spacing in the pin order file and each pass-through bit's offset, and
+loads each corner's Liberty with the LEF in OpenROAD. At SS and FF it then
+times the model alone and the block's own netlist with its SPEF, both with
+the driverless copy of the functional constraints, and compares the worst
+setup and hold slack at every port. Port delays count from the clock pin
+in both, because the model has no registers to take a mean arrival from
+and carries the insertion delay inside its arcs.
 
-The model may be at most 1 ps optimistic against the netlist, which
-covers the 4 fF load falling between two table points and the tables'
-two decimals. It may be at most 20 ps pessimistic, which costs the top
-at most a few hold buffers. The fast model handed over as the slow one
-read up to 268.3 ps optimistic and 199.0 ps pessimistic
-(tests/cases/bad_views.sh). The run on the views of commit 732c82e gave
-the results below.
+The models of 1.1 may be at most 1 ps optimistic against the netlist,
+which covers the 4 fF load falling between two table points and the
+tables' two decimals, and at most 2 ps pessimistic. The views of 1.0 keep
+their allowance of 20 ps of pessimism. The fast model of 1.0 handed over
+as the slow one read up to 268.3 ps optimistic and 199.0 ps pessimistic
+(tests/cases/bad_views.sh). The read-back of the views of 1.1 gave the
+results below.
 
 ======  ============  ===================================  ==========================
 Corner  Port checks   Most pessimistic                     Most optimistic
 ======  ============  ===================================  ==========================
-SS      1,804         -15.65 ps, ``cfg_wdata[10]`` hold    +0.17 ps,
+SS      1,804         -0.96 ps, ``cfg_ack`` setup          +0.17 ps,
                                                            ``pix_tdata[31]`` setup
-FF      1,804         -7.96 ps, ``cfg_wdata[10]`` hold     +0.12 ps, ``pt_out[27]``
-                                                           hold
+FF      1,804         -0.46 ps, ``cfg_rdata[2]`` setup     +0.12 ps, ``pix_tlast``
+                                                           setup
 ======  ============  ===================================  ==========================
 
-On the views of commit b0921fe, only 16 port checks at SS and 14 at FF
-differed by more than 1 ps, all of
-them pessimistic, on ``cfg_wdata[15:10]``, ``cfg_wdata[5]``, ``cfg_addr``
-and ``edge_tvalid``, and every other port agreed within 0.71 ps; this
-count was not taken again on the release views. The cause of
-the pessimism was not found. It is not the number of registers that an
-input reaches, because ``cfg_wdata[13]`` reaches one and ``cfg_req``,
-which agrees, reaches 222. The clock ports and the 17 unread inputs
-are not compared. The TT model is loaded and timed alone, but it is not
-compared, because the check makes no TT run of the netlist.
+No port check of 1.1 differs by more than 1 ps. The clock ports and the 17
+unread inputs are not compared. The TT model is loaded and timed alone,
+but it is not compared, because the check makes no TT run of the netlist.
+
+The views of 1.0 read up to 15.65 ps pessimistic at SS and 7.96 ps at FF,
+both at ``cfg_wdata[10]`` hold, and 12 port checks at SS and 13 at FF
+differ by more than 1 ps, all of them pessimistic and on
+``cfg_wdata[15:10]`` and ``cfg_addr[3:0]``. The timer of the
+place-and-route tool, which writes the models, times two inputs of one
+gate on the same net as switching together, whereas the sign-off's timer
+takes them one at a time. Behind ``cfg_wdata[10]`` an AO32x1 has its A2
+and A3 inputs on that net, and its early falling delay comes out 14.8 ps
+shorter after derate, with 0.83 ps more from its slew into the hold buffer
+that follows. Clock arrival, derates and clock reconvergence pessimism
+agree within 0.01 ps between the two timers. The models of 1.1 are written
+with those inputs timed one at a time. An integrator who uses the views of
+1.0 keeps up to 15.65 ps of pessimism on ``cfg_wdata[15:10]`` and
+``cfg_addr``, which costs at most a few hold buffers at the top. Note that
+a gate whose tied inputs switch together is in fact faster. The sign-off
+ignores this throughout the block, so its hold margins rest on one input
+switching at a time.

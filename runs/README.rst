@@ -33,12 +33,18 @@ lanes10-final     2026-12-22  03f31dd  10     route  79,269  +3.1    0.0     +6.
 signoff-first     2026-12-22  c8fe85e  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 signoff-second    2026-12-22  b0921fe  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 margins-route     2026-12-22  438b652  10     final  74,772  +24.0   0.0     +13.3  0         0    11,697.5
+eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12.7  0         0    11,726.6
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
 taps and fillers, so their count is lower than the flow's. The
 margins-route run gives the flow's count, and its slacks are those of
 ``signoff run --only slack,electrical,clocks`` on its routed layout.
+
+The eco-1.1 run is the change of release 1.1 on the final database of
+margins-route's layout as released in 1.0 (runs/eco_1_1.rst). Its cells
+are the sign-off's count with the 243 added cells, and its slacks are those
+of its whole sign-off.
 
 The runs at commit a572995 give LANES from make, on RTL whose default was
 still 8. The margin and repair runs used trial copies of the placement
@@ -70,4 +76,7 @@ Record                    Runs
 ``signoff_second.rst``    signoff-second
 ``margins.rst``           margins-route, against signoff-second
 ``release_1_0.rst``       release-signoff, release-bars
+``eco_1_1.rst``           eco-1.1: the change of release 1.1, its
+                          bounds and results
+``release_1_1.rst``       the release runs of 1.1
 ========================  =============================================
