@@ -5,11 +5,16 @@
 DESIGN_TOP := epc_engine
 
 # ECO=1 builds release 1.1, the change on the routed database of 1.0, in a
-# folder of its own (eco/eco.mk).
+# folder of its own (eco/eco.mk); LANES8=1 builds release 2.0, the
+# eight-lane engine in its own outline (lanes8/lanes8.mk).
 ECO ?=
+LANES8 ?=
 ifeq ($(ECO),1)
 BUILD      := build/epc_engine_eco
 DESIGN_JSON := eco/design.json
+else ifeq ($(LANES8),1)
+BUILD      := build/epc_engine_lanes8
+DESIGN_JSON := lanes8/design.json
 else
 BUILD      := build/epc_engine
 endif
@@ -30,6 +35,10 @@ export REPORTS_DIR := $(BUILD)/reports
 
 include tools/tools.mk
 export FLOW_HOOKS
+
+# A layout stage: $(call pnr_stage,SCRIPT). Release 2.0 runs the same
+# scripts with its own settings (lanes8/lanes8.mk).
+pnr_stage = $(PNR_CMD) $(1)
 
 # Pictures and checks read DEF in OpenROAD itself.
 VIEW_CMD := openroad -no_init -exit
@@ -123,28 +132,28 @@ $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
 	$(call checksum,$(FLOORPLAN_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/2_floorplan.sum
-	SYNTH_NETLIST=$(BUILD)/1_synth.v $(RUN) $(PNR_CMD) flow/floorplan.tcl \
+	SYNTH_NETLIST=$(BUILD)/1_synth.v $(RUN) $(call pnr_stage,flow/floorplan.tcl) \
 	  > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
 
 $(BUILD)/3_place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call checksum,$(PLACE_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.sum
-	$(RUN) $(PNR_CMD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+	$(RUN) $(call pnr_stage,flow/place.tcl) > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
 	@cat $(BUILD)/reports/3_place_summary.txt
 
 $(BUILD)/4_cts.sum: $(BUILD)/3_place.odb FORCE
 	$(call checksum,$(CTS_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.sum
-	$(RUN) $(PNR_CMD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	$(RUN) $(call pnr_stage,flow/cts.tcl) > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
 	@cat $(BUILD)/reports/4_cts_summary.txt
 
 $(BUILD)/5_1_route.sum: $(BUILD)/4_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/5_1_route.odb $(BUILD)/5_1_route.def &: $(BUILD)/5_1_route.sum
-	$(RUN) $(PNR_CMD) flow/route.tcl > $(BUILD)/logs/5_1_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_1_route.log; exit 1)
+	$(RUN) $(call pnr_stage,flow/route.tcl) > $(BUILD)/logs/5_1_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_1_route.log; exit 1)
 	@cat $(BUILD)/reports/5_1_route_summary.txt
 
 # The repair on the routed database is a stage of its own, so that it can
@@ -155,13 +164,13 @@ $(BUILD)/5_route.sum: $(BUILD)/5_1_route.odb FORCE
 	$(call checksum,$(ECO_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route.sum
-	$(RUN) $(PNR_CMD) flow/eco.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+	$(RUN) $(call pnr_stage,flow/eco.tcl) > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
 endif
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
-                              flow/epc_engine.pins signoff/epc_engine.common.toml
-	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
+                              flow/epc_engine.pins $(BUMPS_CONFIG)
+	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v BUMPS_CONFIG=$(BUMPS_CONFIG) $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
 	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
 	@mv $@.log $@
 
@@ -183,11 +192,13 @@ doc/epc_engine_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; exit 1)
 	magick $(BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@
 
-# The shared sign-off settings end with the feed points of their [power]
-# table, which this takes anew from the bump map of the last floorplan.
+# The feed points of sign-off's [power] table, taken anew from the bump map
+# of the last floorplan: those of 1.0's outline, or of 2.0's with LANES8=1.
+BUMPS_CONFIG ?= signoff/epc_engine.bumps.toml
+
 bumps: $(BUILD)/2_floorplan.def
-	sed -i '/^sources\.VDD/,$$d' signoff/epc_engine.common.toml
-	cat $(BUILD)/bump_sources.toml >> signoff/epc_engine.common.toml
+	sed -i '/^sources\.VDD/,$$d' $(BUMPS_CONFIG)
+	cat $(BUILD)/bump_sources.toml >> $(BUMPS_CONFIG)
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
@@ -203,3 +214,4 @@ ci:
 
 include flow/views.mk
 include eco/eco.mk
+include lanes8/lanes8.mk

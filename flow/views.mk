@@ -8,8 +8,10 @@
 
 PYTHON_EXE  ?= python3
 
-# Sign-off configuration of the build: 1.0, or 1.1 with ECO=1.
-SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(DESIGN_TOP))
+# Sign-off configuration of the build: 1.0, 1.1 with ECO=1, or 2.0 with
+# LANES8=1.
+SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(DESIGN_TOP)))
+export SIGNOFF_NAME
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 OWN_LOGS       := build/signoff/$(SIGNOFF_NAME)_own
 VIEWS_DIR   := $(BUILD)/views
@@ -28,7 +30,7 @@ $(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
 	$(call checksum,$(FINAL_INPUTS),$(PNR_SETTINGS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.sum
-	$(RUN) $(PNR_CMD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	$(RUN) $(call pnr_stage,flow/final.tcl) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
 	@cat $(BUILD)/reports/6_final_summary.txt
 
 # ----------------------------------------------------------------------------
@@ -177,8 +179,10 @@ OWN_CHECKS    := check-final check-slvt check-outline check-pass-through check-t
 signoff: signoff-build
 	@echo "=== release 1.1, the change on the routed database of 1.0"
 	@$(MAKE) --no-print-directory ECO=1 signoff-build
+	@echo "=== release 2.0, the eight-lane engine"
+	@$(MAKE) --no-print-directory LANES8=1 signoff-build
 
-# One build's sign-off: 1.0 by default, 1.1 with ECO=1. The logs of the own
+# One build's sign-off: 1.0 by default, 1.1 with ECO=1, 2.0 with LANES8=1. The logs of the own
 # checks go to build/signoff/NAME_own.
 signoff-build: $(BUILD)/6_final.gds views
 	@mkdir -p $(OWN_LOGS)

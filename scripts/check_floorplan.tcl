@@ -316,7 +316,7 @@ proc source_points {file} {
   dict map {net list} $points { lsort $list }
 }
 set bump_file [file join [file dirname $def] bump_sources.toml]
-set config signoff/epc_engine.common.toml
+set config [expr {[info exists ::env(BUMPS_CONFIG)] ? $::env(BUMPS_CONFIG) : "signoff/epc_engine.bumps.toml"}]
 if {![file readable $bump_file] || ![file readable $config]} {
   fail "cannot read $bump_file or $config"
 } else {

@@ -8,6 +8,9 @@ set reports [file join [file dirname $def] reports]
 set drc     [file join $reports 5_route_drc.rpt]
 set summary [file join $reports 5_route_summary.txt]
 set pending signoff/pending
+# Pending rows are read under the build's sign-off name, which differs from
+# the top's for release 1.1 and for the eight-lane engine.
+set signoff_name [expr {[info exists ::env(SIGNOFF_NAME)] ? $::env(SIGNOFF_NAME) : $::env(DESIGN_TOP)}]
 need_files $drc $summary
 load_def $def
 
@@ -77,7 +80,7 @@ if {[file readable $pending]} {
 proc pending_for {side} {
   foreach key $::rows {
     set parts [split $key :]
-    if {![string match [lindex $parts 0] $::env(DESIGN_TOP)] || [lindex $parts 1] ne "slack"} continue
+    if {![string match [lindex $parts 0] $::signoff_name] || [lindex $parts 1] ne "slack"} continue
     if {[llength $parts] == 2 || [string match -nocase "*$side*" [lindex $parts 2]]} { return $key }
   }
   return ""

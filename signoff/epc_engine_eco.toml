@@ -2,7 +2,8 @@
 # epc_engine_eco.toml: sign-off configuration of release 1.1
 # ============================================================================
 
-include = "signoff/epc_engine.common.toml"
+include = ["signoff/epc_engine.limits.toml", "signoff/epc_engine.common.toml",
+           "signoff/epc_engine.bumps.toml"]
 design = "eco/design.json"
 
 # Release 1.1 is built from the final database of 1.0 in a folder of its own.
