@@ -606,6 +606,25 @@ lanes give fewer cells, so values under 8 were not run. With ten lanes a
 round of samples spans two sites at times, which the continuous dealing of
 section 10.1 absorbs.
 
+The clip takes 2,312 cycles at eight lanes and 2,277 at ten, so two more
+lanes buy 1.5% of throughput. The cause, found from per-cycle counts of the
+workload run at both lane counts (runs/, the lanes-throughput record), is
+the lanes' bank reads. The clip's 14,112 samples need 1,764 rounds at
+eight lanes and 1,412 at ten. A round is dealt only when every lane has
+room, and the fit takes it only when every lane has a sample, so the lanes
+move in step at the pace of the lane that loses most often at the
+arbiter; since the lowest requesting lane wins a bank, that is one of the
+highest lanes. At eight lanes the deal is held in 512 cycles, 463 of them
+by lane 7, which loses 506 cycles to conflicts. At ten lanes the added
+requests on the same eight banks raise the lane cycles lost to conflicts
+from 1,219 to 3,307 and the held cycles to 715, and the 16 site credits,
+each held for about 29 cycles from issue until its record leaves, run out
+in 112 cycles more. The two lanes save 352 rounds and give back 315 of
+those cycles: 6.10 samples a cycle at eight lanes against 6.20 at ten.
+Tile loading, descriptor intake, the fit and the result stream limited
+neither run. This is the reason for release 2.0 (section 18), which keeps
+98.5% of the ten-lane throughput on the clip at 76.30% of its own peak.
+
 13 Floorplan
 ============
 
