@@ -50,3 +50,12 @@ export CHECK_PESSIMISM := 2.0
 VIEW_INPUTS += $(FLOW_HOOKS)/views_model.tcl
 
 endif
+
+# The layout picture of 2.0, drawn as that of 1.0 is.
+.PHONY: picture-lanes8
+picture-lanes8: doc/epc_engine_lanes8_routed.png
+
+doc/epc_engine_lanes8_routed.png: $(LANES8_BUILD)/6_final.def flow/picture.tcl
+	PICTURE=$(LANES8_BUILD)/reports/6_final_full.png PICTURE_DEF=$< PICTURE_WIRES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(LANES8_BUILD)/logs/picture.log 2>&1 || (tail -5 $(LANES8_BUILD)/logs/picture.log; exit 1)
+	magick $(LANES8_BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@

@@ -57,6 +57,18 @@ step eco-route    make ECO=1 route
 step eco-routed   make ECO=1 check-route
 
 # ----------------------------------------------------------------------------
+# Release 2.0, the eight-lane engine in its own outline
+# ----------------------------------------------------------------------------
+step lanes8-sources  make lanes8-sources
+step lanes8-function signoff run signoff/epc_engine_lanes8.toml --only lock,design,bench \
+                       --out build/signoff/ci_lanes8_function -j 4
+step lanes8-route    make LANES8=1 route
+step lanes8-floorplan make LANES8=1 check-floorplan
+step lanes8-routed   make LANES8=1 check-route
+step lanes8-early    signoff run signoff/epc_engine_lanes8.toml --early build/epc_engine_lanes8/3_place.def \
+                       --out build/signoff/ci_lanes8_early -j 4
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
