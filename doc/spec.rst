@@ -28,7 +28,8 @@ Core clock                    ``clk_core``, 714 ps (1.4 GHz)
 Register clock                ``clk_cfg``, 4.0 ns (250 MHz), asynchronous
 Modes                         ``func``, ``shift`` (both clocks 10 ns)
 Resets                        ``rst_core_n``, ``rst_cfg_n``, active low
-Sizing parameter              ``LANES``, default 10, accepted 4 to 10
+Sizing parameter              ``LANES``, default 10, accepted 4 to 10;
+                              8 in release 2.0 (section 18)
 Throughput figure             ``FIGURE sustained_pct <value>``
 ============================  ==============================================
 
@@ -749,3 +750,108 @@ The 1.1 change is a patch on the frozen RTL, model and testbench, kept
 beside them and applied to a copy at build time, so that the frozen
 sources still build release 1.0. Release 1.1 is built by an engineering
 change on the routed database of 1.0, not by a new placement or route.
+
+Release 2.0 is release 1.1 at eight lanes in its own outline (section
+18); software sees the same ID as for 1.1.
+
+18 Release 2.0: eight lanes
+===========================
+
+18.1 What changes
+-----------------
+
+Release 2.0 is the engine of release 1.1 at ``LANES`` = 8, the value that
+the requirements plan, in an outline of its own. Function at the ports,
+registers, record format, ID register (0x45504302), pipeline and every
+target of the requirements are those of 1.1 at 1.4 GHz; the lane count,
+and with it the outline, cells, power and throughput, differ. The worst
+profile latency of the latency check is 21 cycles at eight lanes and 22
+at ten, both within the limit of 26. The top
+module and the LEF macro stay ``epc_engine``, and a chip uses one of the
+two outlines. Lane i takes pair i mod 8, as before, so each pair now
+serves exactly one lane. Section 12 gives the reason: the clip takes 2,312
+cycles at eight lanes against 2,277 at ten.
+
+=========================  =====================  =====================
+Item                       1.1                    2.0
+=========================  =====================  =====================
+``LANES``                  10                     8
+Die                        246.240 x 164.160 um   238.950 x 159.300 um
+Workload cycles            2,277                  2,312
+``sustained_pct``          61.98                  76.30
+Samples a cycle            6.20                   6.10
+Scan chains                32 (30 of 457 to 466)  32 (30 of 414 to 416)
+Bumps a rail               15, 50 um apart        24, 40 um apart
+=========================  =====================  =====================
+
+2.0 is built by a new implementation from synthesis to the hand-off views.
+Its sources are a copy of the frozen RTL and bench with the 1.1 patch and
+a second patch that sets the top's ``LANES`` default to 8, in the build
+folder of 2.0; synthesis and the equivalence reference take ``LANES`` = 8
+from its settings. Releases 1.0 and 1.1 keep their sources, flow files and
+databases.
+
+18.2 Outline
+------------
+
+The first synthesis of 2.0 gave 51,964 cells, which take 8,110 um2 and
+the 18 macros 12,640 um2, 20,751 um2 in all. At 56% utilization and a
+width of 1.5 times the height, rounded to whole row pairs, the core is
+235.710 x 157.140 um, and with 1.0's margins (1.62 um west and east, 1.08
+um south and north) the die is 238.950 x 159.300 um, 38,065 um2, 5.8%
+under the 40,423 um2 of 1.0 and 1.1. The settings of 2.0 now give that
+core size, and its sign-off goal holds the die to it.
+
+18.3 Floorplan
+--------------
+
+The data flow and the macro arrangement are those of section 13, in the
+smaller outline:
+
+====================  =========  =============================================
+Region                Width      Contents
+====================  =========  =============================================
+West strip            29 um      as in 1.0, 3 um narrower
+Bank rows             174 um     as in 1.0 (four pairs of 43.44 um a row)
+Lane corridor         61 um      between the bank rows (its height), 5 um
+                                 lower than in 1.0
+East strip            33 um      as in 1.0, 4 um narrower
+====================  =========  =============================================
+
+Pins keep the order of the pin order file on each edge and are anchored
+by the rules of section 13.4 to the new edges; ``pt_in`` and ``pt_out``
+keep equal x offsets and bit order. The slices of section 13.3 are placed
+by the same rule. Eight lanes read all 512 read-data bits, as ten do, in a
+lower corridor, so the floorplan was accepted only on a placed trial whose
+global route had no overflow against the real capacity of any gcell edge
+and whose detailed route was clean.
+
+18.4 Power
+----------
+
+The grid is that of section 15 with two additions and one change. The
+pair channels of pairs 0, 1 and 3, and the channels of pairs 4, 5 and 7
+at the same x, carry three M5 strap pairs for each one of the core grid,
+over the core's full height, so the lane slices beside them share them;
+the channel of pairs 2 and 6 lies under the pass-through bus and keeps
+the plain grid. The bank rows and 10 um of corridor beside them carry an
+M6 strap pair between each two of the core grid. The SRAM grids keep 0.40
+um from their macros' north and south edges (0.54 um in 1.0), so that the
+rail of the row beside each macro keeps its cuts to M5.
+
+The bump map is set for this outline rather than derived from the die:
+each rail's bumps stand 40 um apart in x and y, 24 a rail, VSS rows
+midway between VDD rows and VSS columns 15 um east of VDD columns. Each
+16 um pad lies midway between two M9 straps of its rail and feeds both,
+and a VDD and a VSS column stand over each strip. The static drop is
+judged in the pair channels and in the east strip, as well as over the
+whole block, against 3% per rail.
+
+18.5 Scan
+---------
+
+Scan is built as in section 14, by location in the new outline: 12,955
+flops on 32 chains, the ``clk_core`` chains of 414 to 416 flops and the
+``clk_cfg`` chains 30 and 31 of 259 and 261. The chains differ from those
+of 1.0 and 1.1, although the ID register is the same, so a pattern set
+belongs to one outline (integration notes, section 7).

@@ -29,3 +29,18 @@ epc_engine_eco,setup_slack_ns,0.024006
 epc_engine_eco,synth_cells,60803
 epc_engine_eco,timed_endpoints,62514
 epc_engine_eco,wire_length_um,830564
+epc_engine_lanes8,bench_cycles,2312
+epc_engine_lanes8,bench_sustained_pct,76.3
+epc_engine_lanes8,cell_area_um2,10193.9
+epc_engine_lanes8,core_area_um2,37039.5
+epc_engine_lanes8,die_area_um2,38064.7
+epc_engine_lanes8,excepted_endpoints,4442
+epc_engine_lanes8,exceptions,18
+epc_engine_lanes8,hold_slack_ns,0.012129
+epc_engine_lanes8,max_delays_ns,14.714
+epc_engine_lanes8,period_ns,0.714
+epc_engine_lanes8,power_mw,67.7259
+epc_engine_lanes8,setup_slack_ns,0.022619
+epc_engine_lanes8,synth_cells,51946
+epc_engine_lanes8,timed_endpoints,57065
+epc_engine_lanes8,wire_length_um,717843
