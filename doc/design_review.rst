@@ -322,3 +322,183 @@ recorded in runs/.
      - The models of 1.1 are written with those inputs timed one at a
        time, and read back with 2 ps of pessimism allowed.
      - ``check-views`` on 1.1 (integration notes, section 10)
+
+2 Area derivative (release 2.0)
+===============================
+
+The first plan of release 2.0 kept ten lanes in a smaller outline. The
+derivative's review showed that this outline could not start at 56%, and
+the derivative was replanned as the engine of 1.1 at ``LANES`` = 8 in the
+outline that its own netlist gives at 56% (specification, section 18).
+The plan at eight lanes was then reviewed again (F1 to F6). The table
+below gives each finding with the run of 2.0 that covers it, or the
+replanning that removed it. Its IDs are those of the derivative's review,
+so C1 to C5 here are not the findings of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - The netlist of ten lanes in a smaller outline puts 22,038 um2 of
+       cells and macros in a core of 33,804 um2, a start at 65.2%
+       against the specification's 56%, and the floorplan check fails.
+     - serious
+     - Replanned at ``LANES`` = 8, the requirements' planned value. The
+       outline follows from the derivative's own first synthesis at 56%
+       (die 238.950 x 159.300 um, 38,065 um2) and every target is kept.
+     - floorplan check on 2.0 (starting utilization 56.02%)
+   * - C2
+     - The drop was scaled with the square of the bump pitch, but the
+       worst cells of 1.0 (16.98 mV VSS, 16.40 mV VDD) lie 15 to 25 um
+       from a bump in pair 1's north channel, and cells within 5 um of a
+       bump already reach 13.86 mV. A 40 um pitch saves about 0.7 mV, not
+       a third of the drop.
+     - serious
+     - No estimate from the bump pitch. The drop is measured by sign-off
+       on the layout, with the channel straps of F5 from the first trial.
+     - sign-off ir on 2.0, 2.15% VDD and 1.92% VSS at worst, at most
+       0.76% in the pair channels (runs/lanes8_signoff.rst), and the
+       chip's share in the integration notes, section 8.3
+   * - C3
+     - Settings of 2.0 in flow/setup.tcl or flow/config.tcl change inputs
+       of every stage of 1.0 and of the 1.1 change. 1.0 then rebuilds to
+       another database, and the frozen check and bounds of 1.1 no longer
+       describe it.
+     - serious
+     - The flow files and make rules of 1.0 and 1.1 are unchanged. 2.0
+       keeps its settings and scripts in lanes8/ with its own make
+       include, and runs the stage scripts of 1.0 with its settings read
+       after theirs.
+     - ``make signoff`` (release run of 2.0), which rebuilds and signs off
+       1.0, 1.1 and 2.0 in one checkout
+   * - C4
+     - Moving the tile loader's address logic and the edge queue's
+       prefetch out of the corridor frees 14 um2 of its 6,380 um2, most
+       of which the lanes (4,030 um2), the crossbar (1,361 um2) and the
+       fit (830 um2) take. The global route of
+       1.0 ran 1,951 tracks over the adjusted capacity across the
+       corridor's height at x 90 to 140 um, and a 54 um corridor is 18%
+       lower.
+     - serious
+     - Removed by the replanning to eight lanes, which takes about a
+       fifth off the lanes' and crossbar's load in a corridor 7% lower.
+       The floorplan is accepted on the global route of a placed trial.
+     - global route of the placed trial, with no edge over its real
+       capacity and 1,513 tracks over the adjusted capacity against
+       1,951 in 1.0 (runs/lanes8_floorplan.rst)
+   * - C5
+     - No region can take load moved out of the corridor. The west
+       strip's slot beside the edge-queue SRAMs shrinks to 5.28 um, the
+       fit's input stages already sit at the corridor's east end, and the
+       pair channels hold the worst drop.
+     - serious
+     - None needed. At eight lanes the regions keep the arrangement of
+       1.0 at 30 to 56% density and no load is moved.
+     - removed by the replanning to eight lanes
+   * - M1
+     - With insets of 4 um the bank-row bands are 30% full, and the
+       pass-through's first stage takes 16 rows of the south inset.
+     - minor
+     - None needed. The insets stay 6 um (bank rows 6.2 um from the
+       core's north and south edges).
+     - removed by the replanning to eight lanes
+   * - M2
+     - 2.0 reports the ID 0x45504302 of 1.1 but has chains of its own, so
+       a pattern set chosen by the ID can be applied to the wrong
+       outline.
+     - minor
+     - The integration notes tie each pattern set to its outline and
+       list the chains of 2.0.
+     - integration notes, section 7, and ``check-scan`` on the chains of
+       2.0
+   * - M3
+     - The plan gave the logic regions' density as rising from 45% to
+       60%, where the figures give 43.8% to 55.3%.
+     - minor
+     - None needed.
+     - removed by the replanning to eight lanes
+   * - M4
+     - The plan let the pending list hold any row with its reason, where
+       sign-off keeps a row only for a miss, with its figure, and only
+       while something fails under it.
+     - minor
+     - Wording corrected to sign-off's rule.
+     - signoff/pending, with a row for each miss of 2.0 under
+       ``epc_engine_lanes8`` and its figure (none open after the 2.0
+       run)
+   * - F1
+     - A ``LANES`` = 8 patch on the source copy of 1.1 makes the sign-off
+       of 1.1 compare an eight-lane RTL with its ten-lane routed netlist.
+       The copy's stamp covers the 1.1 patch only, so a rebuild drops the
+       second patch, and synthesis and the equivalence reference take
+       ``LANES`` from make (10 by default), not from the RTL.
+     - serious
+     - 2.0 has a source copy of its own (build/epc_engine_lanes8/src)
+       with both patches and a stamp over both. ``LANES`` = 8 is set in
+       its make include. The copy of 1.1 is left alone.
+     - ``make signoff`` (release run of 2.0), 1.1 and 2.0 in one
+       checkout
+   * - F2
+     - A bump array derived from the die of 238.95 x 159.30 um gives 12
+       VSS bumps (15 in 1.0), one M9 strap under each pad and no VSS
+       column over the east strip (the nearest at x 194.5 um), while VSS
+       already reads 2.70%.
+     - serious
+     - The bump map of 2.0 is set for its outline: each rail's bumps 40
+       um apart, 24 a rail, each pad over two M9 straps, and a VDD and a
+       VSS column over each strip. The grid script stops if a strip has
+       no column of a rail.
+     - sign-off ir on 2.0, with 0.52% VDD and 0.47% VSS in the east
+       strip and 0.45 to 0.76% in the pair channels
+       (runs/lanes8_signoff.rst)
+   * - F3
+     - The routing gate compared the excess over the adjusted capacity
+       (1,951 tracks in 1.0, all with free tracks), while 1.0 routed with
+       no real overflow. Every lane reads all 512 read-data bits, so eight
+       lanes bring the same crossing into a corridor 7% lower.
+     - serious
+     - The floorplan is accepted on a global route of a placed trial with
+       no edge over its real capacity and a clean detailed route, or else
+       the buses' layers and the slice bands are re-planned inside the
+       outline.
+     - placed trial, whose global route has no edge over its real
+       capacity and whose detailed route ends with 0 violations after 8
+       iterations (runs/lanes8_floorplan.rst)
+   * - F4
+     - The route check reads pending rows under the top's name
+       (``epc_engine``), so a miss of 2.0 either goes unlisted in CI or
+       also waives 1.0 and 1.1, whose sign-off then fails on a row with
+       nothing under it.
+     - minor
+     - The route check reads rows under the build's sign-off name
+       (``SIGNOFF_NAME``, ``epc_engine_lanes8`` for 2.0), and the pending
+       rows of 2.0 use it.
+     - ``check-route`` of 2.0 in CI and in ``make signoff``
+   * - F5
+     - The 2.5% mark is already passed (2.70% in a pair channel), and
+       straps added in pair 2's channel would lie under the pass-through
+       bus on M5.
+     - minor
+     - From the first trial the channels of pairs 0, 1 and 3 (and 4, 5
+       and 7 at the same x) carry three more M5 strap pairs for each one
+       of the core grid. The channel of pairs 2 and 6 keeps the core
+       grid for the bus.
+     - sign-off ir on 2.0, with 0.45 to 0.54% in the strengthened
+       channels and 0.76% in the channel under the bus
+       (runs/lanes8_signoff.rst)
+   * - F6
+     - The plan cited -20.1 ps of setup at eight lanes, a figure from
+       before the second repair step of 1.0, after which the eight-lane
+       trial placed at +21.3 ps.
+     - minor
+     - Current figure cited. The worst paths of the placed trial are
+       read before any change.
+     - placed trial at +9.5 ps, whose worst paths are logic depth in the
+       interpolation and fit adder chains with no long wire, and sign-off
+       at +22.6 ps at SS (runs/lanes8_floorplan.rst, section 3)

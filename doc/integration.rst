@@ -17,15 +17,26 @@ records leave the east edge for the aggregator, and a 288-bit bus passes
 through it from the defect-detection engine to the south to the frame
 aggregator to the north.
 
-These notes describe release 1.1, whose hand-off views are built in
-build/epc_engine_eco. Release 1.1 is an engineering change on the routed
-layout of release 1.0, and the views of 1.0 still ship in
-build/epc_engine. At the ports the two releases differ in two values
+These notes describe releases 1.1 and 2.0. The hand-off views of 1.1 are
+built in build/epc_engine_eco. Release 1.1 is an engineering change on the
+routed layout of release 1.0, and the views of 1.0 still ship in
+build/epc_engine. At the ports 1.0 and 1.1 differ in two values
 only. Record bit 63 (``res_tdata[63]``) carries ``edge_last`` in 1.1 and
 is always 0 in 1.0, and the ID register reads 0x45504302 in 1.1 and
 0x45504301 in 1.0 (interface document, section 9). Pins, outline, port
 budgets, clocks and power grid are the same. Inside, 1.1 adds 28 flops,
 which lengthen twelve scan chains (section 7).
+
+Release 2.0 is the engine of 1.1 with ``LANES`` = 8 instead of 10,
+synthesized, placed and routed anew in a smaller outline of its own
+(specification, sections 12 and 18). Its ports, function, records and ID
+register (0x45504302) are those of 1.1, and so are its port budgets and
+resets. Its outline, pin positions, insertion delays, scan chains, power
+grid and bumps differ, and each section below gives the values of 2.0
+beside those of 1.1. Its hand-off views are built in
+build/epc_engine_lanes8. Both outlines carry the top ``epc_engine`` and
+the LEF macro ``epc_engine``, so a chip uses one of the two for all its
+engines, and only the views of that outline ship.
 
 The clock arrivals and skew of section 4.2, the scan figures of section
 7, the drop and TT power of section 8.3 and the port margins of section
@@ -35,8 +46,15 @@ were read in the Liberty views of 1.1, the SS and FF power of section 8.3
 was computed on the 1.1 layout with the activity of the same sign-off on
 an identical build (the final DEF has the same checksum), and section
 10.3 gives the read-back of the views of 1.1 in the release run. Figures given
-for 1.0 come from its release build. Figures through the SRAMs rest on
-their typical-only Liberty view and are estimates.
+for 1.0 come from its release build.
+
+Figures given for 2.0 come from the 2.0 run, the sign-off and the
+project's own checks on the 2.0 build (build/epc_engine_lanes8, the layout
+of commit d3dbfcd). The pin positions of 2.0 were read in its LEF, the
+model ranges of section 4.2 in its Liberty views, and its port margins of
+section 10.1 were taken from the timing of that run in the same way as
+those of 1.1. Figures through the SRAMs rest on their typical-only
+Liberty view and are estimates.
 
 2 Outline and placement
 =======================
@@ -44,43 +62,47 @@ their typical-only Liberty view and are estimates.
 2.1 Outline
 -----------
 
-The block is a rectangle, as the table below gives it. The margins hold no
-cell, so the outermost rows stand 1.08 um inside the north and south edges
-and 1.62 um inside the west and east edges.
+The block is a rectangle, as the table below gives it for each outline.
+The margins hold no cell, so the outermost rows stand 1.08 um inside the
+north and south edges and 1.62 um inside the west and east edges.
 
-==========================  =========================
-Item                        Value
-==========================  =========================
-Outline (LEF size)          246.240 x 164.160 um
-Core                        243.000 x 162.000 um
-Margin, west and east       1.62 um
-Margin, south and north     1.08 um
-Signal layers               M1 to M7
-Supply layers               M8 and M9 (section 8)
-==========================  =========================
+==========================  ======================  ======================
+Item                        1.1                     2.0
+==========================  ======================  ======================
+Outline (LEF size)          246.240 x 164.160 um    238.950 x 159.300 um
+Outline area                40,422.8 um2            38,064.7 um2
+Core                        243.000 x 162.000 um    235.710 x 157.140 um
+Margin, west and east       1.62 um                 1.62 um
+Margin, south and north     1.08 um                 1.08 um
+Signal layers               M1 to M7                M1 to M7
+Supply layers               M8 and M9 (section 8)   M8 and M9 (section 8)
+==========================  ======================  ======================
+
+The outline of 2.0 follows from its own first synthesis at 56%
+utilization and is 5.8% smaller in area than that of 1.1.
 
 2.2 Orientation and grid
 ------------------------
 
-The block is placed in R0 only. MX and R180 would turn the pass-through
-bus against its flow, with ``pt_in`` on the north edge. MY would move the
-pixel and edge streams away from the tile distributor and mirror the bus
-offsets that the south and north neighbours line up with, and the bumps
-and the drop of section 8 hold for R0 alone.
+The block is placed in R0 only, in either outline. MX and R180 would turn
+the pass-through bus against its flow, with ``pt_in`` on the north edge.
+MY would move the pixel and edge streams away from the tile distributor
+and mirror the bus offsets that the south and north neighbours line up
+with, and the bumps and the drop of section 8 hold for R0 alone.
 
-Pins stand at 0.012 um plus a multiple of 0.048 um along their edge, on
-the kit's M4 and M5 tracks. The origin is placed on a multiple of 0.432
-um in x and of 2.16 um in y, which keeps those pins on the top's tracks
-and the block on the top's site and row grid.
+In both outlines pins stand at 0.012 um plus a multiple of 0.048 um along
+their edge, on the kit's M4 and M5 tracks. The origin is placed on a
+multiple of 0.432 um in x and of 2.16 um in y, which keeps those pins on
+the top's tracks and the block on the top's site and row grid.
 
 2.3 Keep-out
 ------------
 
-The block needs no placement halo at the top, because its margins
-already keep its own cells 1.08 um and 1.62 um inside the outline. The LEF
-abstract blocks the whole outline on M1 to M9, so the top cannot route
-over the block and must leave routing channels between the engines. In
-front of each group of pins (section 3) the tracks of the group's layer
+Neither outline needs a placement halo at the top, because their margins
+already keep the block's own cells 1.08 um and 1.62 um inside the outline.
+The LEF abstract blocks the whole outline on M1 to M9, so the top cannot
+route over the block and must leave routing channels between the engines.
+In front of each group of pins (section 3) the tracks of the group's layer
 must stay free over the group's length.
 
 3 Pins
@@ -91,10 +113,10 @@ must stay free over the group's length.
 
 Pins are placed from the pin order file (flow/epc_engine.pins), group by
 group. Every pin is a 0.024 x 0.2 um rectangle at the outline. The table
-below gives each group's edge, layer and spacing in um, and the centres
-of its first and last pins, measured from the south-west corner along the
-edge. Buses run from bit 0 upwards, from south to north on the west and
-east edges and from west to east on the south and north edges.
+below gives each group's edge, layer and spacing in um, and the centres of
+its first and last pins in 1.1, measured from the south-west corner along
+the edge. Buses run from bit 0 upwards, from south to north on the west
+and east edges and from west to east on the south and north edges.
 
 ===============  ======  =====  =======  =======  ====================  ====================
 Group            Edge    Layer  Pins     Spacing  First pin, um         Last pin, um
@@ -115,6 +137,26 @@ Within a group the order is that of the pin order file, for example
 ``pix_tdata[63]``. The test group alternates ``scan_in[i]`` and
 ``scan_out[i]`` after ``test_mode`` and ``scan_en``.
 
+Release 2.0 places its 922 ports from the same file with the same rules,
+so every group keeps its edge, layer, order and spacing. The anchors are
+derived from the smaller core, so the groups stand lower on the west and
+east edges and further west on the south and north edges. The table below
+gives the first and last pins of 2.0, read in its LEF.
+
+===============  ======================  ======================
+Group            First pin, um           Last pin, um
+===============  ======================  ======================
+edge             edge_tvalid 11.868      edge_tdata[63] 24.540
+core_clock       rst_core_n 79.452       clk_core 79.836
+pixel            pix_tvalid 134.700      pix_tdata[63] 147.372
+test             test_mode 34.140        scan_out[31] 46.620
+register         cfg_req 72.540          cfg_rdata[31] 86.748
+register_clock   rst_cfg_n 98.316        clk_cfg 98.700
+result           res_tready 117.324      res_tdata[63] 129.996
+pass_in          pt_in[0] 133.980        pt_in[287] 161.532
+pass_out         pt_out[0] 133.980       pt_out[287] 161.532
+===============  ======================  ======================
+
 3.2 Pass-through
 ----------------
 
@@ -125,6 +167,11 @@ offsets from the same x, and an aggregator to the north that does the
 same with its inputs, therefore line up with the engine, and the bus runs
 straight north through the column of blocks on every other M5 track. The
 block adds exactly two ``clk_core`` register stages.
+
+In 2.0 bit i stands at 133.980 + 0.096 i um, so the bus spans 133.980 to
+161.532 um from the west edge, 3.024 um west of its place in 1.1. The
+south sender and the north aggregator must take the offsets of the
+outline that the chip uses.
 
 3.3 Routing at the top
 ----------------------
@@ -138,9 +185,9 @@ The top reaches each group as follows.
 * The pass-through bus joins the south sender and the north aggregator
   on M5 by straight vertical wires at 0.096 um.
 
-The 16 upper bits of ``cfg_wdata`` and ``edge_tdata[62]`` are read by
-nothing inside the block. They need a driver at the top but carry no
-timing arc in the model.
+In both releases the 16 upper bits of ``cfg_wdata`` and ``edge_tdata[62]``
+are read by nothing inside the block. They need a driver at the top but
+carry no timing arc in the model.
 
 4 Clocks
 ========
@@ -153,32 +200,35 @@ edge-queue SRAMs, and ``clk_cfg`` enters on the east edge above the
 register port. The two clocks are asynchronous to each other, and the
 top must treat them as unrelated. Every crossing inside the block goes
 through a two-flop synchronizer and assumes that ``clk_core`` runs at least
-three times as fast as ``clk_cfg``.
+three times as fast as ``clk_cfg``. In 2.0 the clocks enter at the same
+places of the smaller outline (section 3.1).
 
 4.2 Insertion delay
 -------------------
 
 Each tree is built inside the block from its pin. The table below gives
 the mean arrival at the port registers, which is the reference of every
-port budget, as the release sign-off of 1.1 measured it (figures
-``clock_arrival_*``, midway between early and late arrival, with the 5%
-derates). The range is that of the clock tree path in the Liberty models
-of 1.1 for a rising clock with no slew at the pin. The models of 1.0 give
-the same ranges within 0.3 ps.
+port budget, as the release sign-off of 1.1 and the 2.0 run measured it
+(figures ``clock_arrival_*``, midway between early and late arrival, with
+the 5% derates). The range is that of the clock tree path in the Liberty
+models of the same release for a rising clock with no slew at the pin.
+The models of 1.0 give the ranges of 1.1 within 0.3 ps.
 
-=========  ======  ===========  =============================
-Clock      Corner  Mean, ps     Model range, ps
-=========  ======  ===========  =============================
-clk_core   SS      248.3        217.7 to 263.7
-clk_core   TT      186.1        162.4 to 199.6
-clk_core   FF      151.6        131.9 to 164.2
-clk_cfg    SS      97.4         66.7 to 78.3
-clk_cfg    TT      70.0         50.8 to 59.7
-clk_cfg    FF      55.3         42.0 to 49.3
-=========  ======  ===========  =============================
+=========  ======  ========  ================  ========  ================
+Clock      Corner  1.1       1.1 model         2.0       2.0 model
+                   mean, ps  range, ps         mean, ps  range, ps
+=========  ======  ========  ================  ========  ================
+clk_core   SS      248.3     217.7 to 263.7    243.1     214.2 to 258.7
+clk_core   TT      186.1     162.4 to 199.6    183.8     162.9 to 196.3
+clk_core   FF      151.6     131.9 to 164.2    150.8     134.6 to 162.1
+clk_cfg    SS      97.4      66.7 to 78.3      98.7      69.7 to 79.9
+clk_cfg    TT      70.0      50.8 to 59.7      71.6      53.4 to 61.4
+clk_cfg    FF      55.3      42.0 to 49.3      57.5      44.4 to 51.5
+=========  ======  ========  ================  ========  ================
 
 The register skew on port paths at the slow corner is 12.5 ps for
-``clk_core`` and 1.9 ps for ``clk_cfg``.
+``clk_core`` and 1.9 ps for ``clk_cfg`` in 1.1, and 5.4 ps and 1.2 ps in
+2.0.
 
 4.3 The top's tree
 ------------------
@@ -187,19 +237,22 @@ The port budgets count from the mean arrival at the port registers, not
 from the clock pin. The top's tree must therefore reach the engine's
 ``clk_core`` pin earlier than the flops of its neighbours (the tile
 distributor, the receiver of the results, the south sender and the
-north aggregator) by the mean of section 4.2, 248.3 ps at SS. The same holds for
-``clk_cfg`` and the register port's requester. The insertion delay shrinks
-by 97 ps from SS to FF, so the top's branch to the neighbours should be
-built from the same buffers and layers as the engine's tree, to follow it
+north aggregator) by the mean of section 4.2, 248.3 ps at SS in 1.1 and
+243.1 ps in 2.0. The same holds for ``clk_cfg`` and the register port's
+requester. The insertion delay shrinks by 97 ps from SS to FF in 1.1 and
+by 92 ps in 2.0, so the top's branch to the neighbours should be built
+from the same buffers and layers as the engine's tree, to follow it
 across corners. Any difference at FF comes straight out of the input hold
-margins of section 10, which are 19.0 to 26.2 ps at FF.
+margins of section 10, which are 19.0 to 26.2 ps at FF in 1.1 and 14.9 to
+26.6 ps in 2.0.
 
 5 Port budgets
 ==============
 
-The budgets below are those of constraints/epc_engine_ports.sdc. Each
-counts from the mean arrival of the port's clock at the port registers,
-and every minimum delay is 0.
+The budgets below are those of constraints/epc_engine_ports.sdc, which
+releases 1.1 and 2.0 share with the same limits. Each counts from the mean
+arrival of the port's clock at the port registers, and every minimum delay
+is 0.
 
 =========================================  ==========  =======  ==========
 Ports                                      Clock       Edge     Delay, ps
@@ -231,7 +284,7 @@ spread (one period of their clock from the pin).
 Each reset asserts asynchronously and releases through a two-flop
 synchronizer in its own domain. All other flops reset synchronously, so
 the clocks must run while a reset is asserted. The table below gives what
-each reset does when it is asserted alone.
+each reset does when it is asserted alone, the same in 1.1 and 2.0.
 
 ==========  ======================  ======================  ======================
 Reset       At assertion            While asserted          After release
@@ -306,6 +359,28 @@ the ID register reports. In shift mode the worst setup slack at SS is
 6.71 ns and the worst hold slack at FF is 12.7 ps, the latter on the scan
 input of a flop added in 1.1.
 
+Release 2.0 has chains of its own, stitched by location in its own
+placement. Its 12,955 scan flops, every flop except the six of the reset
+synchronizers, fill the chains of 2.0 as the table below gives them.
+
+========  ==========  ==========================================================
+Flops     Clock       Chains of 2.0
+========  ==========  ==========================================================
+414       clk_core    0, 1, 3, 5, 7, 10, 12, 14, 15, 17, 19, 21, 22, 24, 26, 28
+415       clk_core    2, 4, 6, 9, 11, 13, 16, 18, 20, 23, 25, 27, 29
+416       clk_core    8
+259       clk_cfg     30
+261       clk_cfg     31
+========  ==========  ==========================================================
+
+The ``clk_core`` chains of 2.0 hold 12,435 flops in all and the ``clk_cfg``
+chains 520. Every pattern set is tied to its outline. Release 2.0 reports
+the ID 0x45504302 of 1.1, but its chains differ in length and in content,
+so a pattern set of 1.1 must not be applied to 2.0, nor one of 2.0 to 1.1.
+The tester must select the set by the outline that the chip carries. In
+shift mode the 2.0 run gives a worst setup slack of 6.72 ns at SS and a
+worst hold slack of 12.1 ps at FF.
+
 8 Power
 =======
 
@@ -315,25 +390,36 @@ input of a flop added in 1.1.
 The top joins the block's supply on its M9 straps, which are the VDD and
 VSS pins of the LEF. M8 and M9 carry no signal. The mesh is given in the
 table below, with widths and pitches in um and strap centres measured from
-the south-west corner.
+the south-west corner. Both outlines have the same mesh, and the smaller
+outline of 2.0 holds fewer straps. The straps are counted as VDD, VSS.
 
-=====  ===========  =====  ======  =======  ==================  ==================
-Layer  Direction    Width  Pitch   Straps   VDD centres         VSS centres
-=====  ===========  =====  ======  =======  ==================  ==================
-M8     horizontal   1.6    10.0    16, 17   y = 8.08 + 10 k     y = 3.08 + 10 k
-M9     vertical     1.6    10.0    24, 25   x = 8.62 + 10 k     x = 3.62 + 10 k
-=====  ===========  =====  ======  =======  ==================  ==================
+=====  ===========  =====  ======  ========  ========  ================  ================
+Layer  Direction    Width  Pitch   Straps,   Straps,   VDD centres       VSS centres
+                                   1.1       2.0
+=====  ===========  =====  ======  ========  ========  ================  ================
+M8     horizontal   1.6    10.0    16, 17    16, 16    y = 8.08 + 10 k   y = 3.08 + 10 k
+M9     vertical     1.6    10.0    24, 25    23, 24    x = 8.62 + 10 k   x = 3.62 + 10 k
+=====  ===========  =====  ======  ========  ========  ================  ================
 
 Below them, straps on M7 at 21.6 um and on M5 and M6 at 5.4 um reach the
 cell rails on M1 and M2 and the SRAMs' M4 supply pins.
 
+The lower grid of 2.0 carries more straps than that of 1.1. The pair
+channels of pairs 0, 1 and 3, and those of pairs 4, 5 and 7 at the same x,
+take 14 more M5 strap pairs, three between each two of the core grid (1.35
+um pitch), which run the core's full height and so also serve the lane
+slices beside the channels. The channels of pairs 2 and 6, under the
+pass-through bus, keep the plain core grid. The bank rows, and 10 um of
+the corridor beside each row, take 20 more M6 strap pairs, each midway
+between two of the core grid.
+
 8.2 Bumps
 ---------
 
-The floorplan places 15 bumps of each rail, each rail's bumps 50 um apart
-and the VSS bumps in the middle of the VDD squares. Each bump has a 16 um
-pad over the M9 straps of its rail and feeds two of them. The bump
-centres are given in the table below.
+The floorplan of 1.1 places 15 bumps of each rail, each rail's bumps 50 um
+apart and the VSS bumps in the middle of the VDD squares. Each bump has a
+16 um pad over the M9 straps of its rail and feeds two of them. The bump
+centres of 1.1 are given in the table below.
 
 =====  ========================================  ==========================
 Rail   x, um                                     y, um
@@ -344,29 +430,69 @@ VSS    35.620, 85.620, 135.620, 185.620,         44.580, 94.580, 144.580
        235.620
 =====  ========================================  ==========================
 
+The bump map of 2.0 is set for its outline rather than derived from the
+die. Each rail has 24 bumps, 40 um apart in x and in y. Rows of VDD and
+VSS bumps alternate 20 um apart, and each VSS column stands 15 um east of
+a VDD column, so that a column of each rail stands over the west strip and
+over the east strip. Each 16 um pad sits midway between two M9 straps of
+its rail and feeds both. The bump centres of 2.0 are given in the table
+below.
+
+=====  ========================================  ==========================
+Rail   x, um                                     y, um
+=====  ========================================  ==========================
+VDD    13.620, 53.620, 93.620, 133.620,          9.650, 49.650, 89.650,
+       173.620, 213.620                          129.650
+VSS    28.620, 68.620, 108.620, 148.620,         29.650, 69.650, 109.650,
+       188.620, 228.620                          149.650
+=====  ========================================  ==========================
+
 The static drop of section 8.3 was computed with ideal supplies at these
-bumps, so the chip's bumps must stand at these points over each engine.
+bumps, so the chip's bumps must stand at the points of the outline that
+it uses, over each engine.
 
 8.3 Drop and power
 ------------------
 
 The sign-off takes every SRAM at 1.4 mW above its Liberty power, which
 brings the least loaded active bank to 3.02 mW against the 3 mW that the
-requirements take for an active SRAM. The block's own static drop at TT,
-as the release sign-off of 1.1 computed it, is given in the table
-below.
+requirements take for an active SRAM. The sign-off of 2.0 adds the same
+1.4 mW. The block's own static drop at TT, as the release sign-off of 1.1
+and the 2.0 run computed it, is given in the table below.
 
-=====================================  ==============================
-Rail                                   Drop
-=====================================  ==============================
-VDD                                    2.48% (17.4 mV)
-VSS                                    2.70% (18.9 mV)
-Limit per rail                         3% (21 mV at 0.7 V)
-=====================================  ==============================
+===============  ======================  ======================
+Rail             1.1                     2.0
+===============  ======================  ======================
+VDD              2.48% (17.4 mV)         2.15% (15.1 mV)
+VSS              2.70% (18.9 mV)         1.92% (13.5 mV)
+Limit per rail   3% (21 mV at 0.7 V)     3% (21 mV at 0.7 V)
+===============  ======================  ======================
+
+The worst drop of 1.1 lies in the channel of pair 1 in the north bank
+row. With the added straps of section 8.1 the pair channels of 2.0 stay
+within 0.76%, and its worst drop lies in the south inset, between the
+south bank row and the south edge, under the first stage of the
+pass-through bus (x = 156.5 um, y = 5.7 um). The worst drop in each
+region of 2.0, read in the per-cell voltages of the 2.0 run, is given in
+the table below.
+
+=================================  ===============  ===============
+Region                             VDD              VSS
+=================================  ===============  ===============
+West strip                         0.55%            0.44%
+Bank rows                          0.73%            0.62%
+Pair channels with added straps    0.47 to 0.54%    0.45 to 0.47%
+Pair channel under the bus         0.76%            0.71%
+Lane corridor                      0.67%            0.59%
+East strip                         0.52%            0.47%
+North and south insets             2.15%            1.92%
+=================================  ===============  ===============
 
 The drop is that of the block alone. Drops of the levels add, so the chip
 must keep its own share between the bumps and the engine's M9 within
-0.30% (2.1 mV) on VSS and 0.52% (3.6 mV) on VDD.
+0.30% (2.1 mV) on VSS and 0.52% (3.6 mV) on VDD over an engine of 1.1,
+and within 0.85% (5.9 mV) on VDD and 1.08% (7.5 mV) on VSS over an engine
+of 2.0.
 
 The power on the testbench's workload is given for each corner in the
 table below. The TT figure is that of the release sign-off of 1.1. The
@@ -386,14 +512,29 @@ FF      80.8         40.2         2.4
 
 Leakage includes 2.3 mW of the SRAMs' typical view.
 
+The 2.0 run gives 67.73 mW at TT on the same workload, of which 38.95 mW
+is in the SRAMs and 2.47 mW is leakage. The workload takes 3,238 ns in 2.0
+against 3,218 ns in 1.1, so it costs 219.3 nJ against 229.0 nJ. The SS
+and FF power of 2.0 was computed in the same way, by ``make LANES8=1
+report-power`` with the activity of that run, which gave 68.3 mW at TT:
+
+======  ===========  ===========  ===========
+Corner  Power, mW    SRAMs, mW    Leakage, mW
+======  ===========  ===========  ===========
+SS      63.7         38.9         3.3
+TT      67.7         38.9         2.5
+FF      76.6         38.9         2.4
+======  ===========  ===========  ===========
+
 9 Hand-off views
 ================
 
 ``make ECO=1 gds views`` builds the hand-off set of release 1.1 from its
 final database in build/epc_engine_eco, the GDS as 6_final.gds and the
 rest in views/. ``make gds views`` builds the set of release 1.0 in
-build/epc_engine with the same files. The table below gives each file and
-how it is made.
+build/epc_engine, and ``make LANES8=1 gds views`` that of release 2.0 from
+its own final database in build/epc_engine_lanes8, both with the same
+files. The table below gives each file and how it is made.
 
 =============================  ==================================================
 File                           Contents and making
@@ -409,8 +550,8 @@ epc_engine_ss.lib,             timing model of one corner, each written in a
 epc_engine_tt.lib,             session of its own with only that corner's
 epc_engine_ff.lib              Liberty loaded, from a copy of the functional
                                constraints without ``set_driving_cell``,
-                               in 1.1 with the inputs of a gate that share
-                               a net timed one at a time
+                               in 1.1 and 2.0 with the inputs of a gate
+                               that share a net timed one at a time
 epc_engine.v                   final netlist without fill, decap and tap cells
 epc_engine_ss.spef,            extracted parasitics, the same in all three
 epc_engine_tt.spef,            files because the kit has one set of extraction
@@ -431,8 +572,8 @@ but their delay arcs (clock to output, reset to output) are not derated.
 The top's 5% cell derate must therefore apply to the engine's instance as
 to any cell, and no ``-cell_check`` derate may be set on it.
 
-The models of 1.1 time the inputs of a gate that share a net one at a
-time, as the sign-off times them. Those of 1.0 were written with such
+The models of 1.1 and 2.0 time the inputs of a gate that share a net one
+at a time, as the sign-off times them. Those of 1.0 were written with such
 inputs switching together, which leaves some register port inputs
 pessimistic (section 10.3).
 
@@ -471,37 +612,63 @@ that path. At setup this leaves out ``cfg_req``, ``cfg_wdata[15:0]``,
 at FF. Inside the block the worst setup slack is 24.0 ps at SS and the
 worst hold slack 12.7 ps at FF.
 
+The 2.0 run, read in the same way, gives the worst slacks below, in ps.
+
+=======================  ===========  ===========  ===========  ===========
+Ports                    Setup SS     Hold SS      Setup FF     Hold FF
+=======================  ===========  ===========  ===========  ===========
+pix_*, edge_* inputs     59.5         69.7         207.1        24.7
+pix_tready, edge_tready  157.0        187.1        284.1        84.5
+res_tready               30.5         53.9         152.4        26.6
+res_* outputs            76.0         102.8        197.0        48.4
+pt_in                    116.7        78.8         249.2        23.1
+pt_out                   146.5        115.4        266.1        53.2
+cfg_* inputs             1,708.8      47.5         2,035.6      14.9
+cfg_ack, cfg_rdata       1,966.7      168.7        2,170.6      77.0
+scan_in                  149.4        67.5         280.8        23.3
+scan_out                 143.6        112.1        276.2        49.0
+=======================  ===========  ===========  ===========  ===========
+
+The setup slack of the result outputs is again that of ``rst_core_n`` to
+``res_tvalid``. At setup the inputs left out are ``cfg_req``,
+``cfg_wdata[15:0]``, ``cfg_addr[2:1]`` and ``cfg_addr[6:4]`` at both
+corners, and at hold ``cfg_addr[0]`` and ``cfg_addr[7:3]`` at both corners
+and ``cfg_req`` at SS. Inside the block of 2.0 the worst setup slack is
+22.6 ps at SS and the worst hold slack 12.1 ps at FF.
+
 10.2 Flat timing at the chip
 ----------------------------
 
 Timed flat with the chip, hold paths inside a block read a few ps worse
 than in the block alone. The engine keeps 12.7 ps of internal hold at FF
-and 19.0 to 26.2 ps at its inputs, so flat timing should expect internal
-hold slack near zero in the engine, and any miss at an input must be
-repaired at the top, in front of the engine. Setup and hold at the ports
-move by the top's skew against the mean arrival of section 4.3.
+and 19.0 to 26.2 ps at its inputs in 1.1, and 12.1 ps and 14.9 to 26.6 ps
+in 2.0, so flat timing should expect internal hold slack near zero in the
+engine, and any miss at an input must be repaired at the top, in front of
+the engine. Setup and hold at the ports move by the top's skew against the
+mean arrival of section 4.3.
 
 10.3 Model against netlist
 --------------------------
 
 ``make ECO=1 check-views`` reads the hand-off set of 1.1 as the integrator
-will, and ``make check-views`` that of 1.0. It checks the LEF's size
-against the final DEF's die, every pin against its group's edge, layer and
-spacing in the pin order file and each pass-through bit's offset, and
-loads each corner's Liberty with the LEF in OpenROAD. At SS and FF it then
-times the model alone and the block's own netlist with its SPEF, both with
-the driverless copy of the functional constraints, and compares the worst
-setup and hold slack at every port. Port delays count from the clock pin
-in both, because the model has no registers to take a mean arrival from
-and carries the insertion delay inside its arcs.
+will, ``make LANES8=1 check-views`` that of 2.0 and ``make check-views``
+that of 1.0. It checks the LEF's size against the final DEF's die, every
+pin against its group's edge, layer and spacing in the pin order file and
+each pass-through bit's offset, and loads each corner's Liberty with the
+LEF in OpenROAD. At SS and FF it then times the model alone and the
+block's own netlist with its SPEF, both with the driverless copy of the
+functional constraints, and compares the worst setup and hold slack at
+every port. Port delays count from the clock pin in both, because the
+model has no registers to take a mean arrival from and carries the
+insertion delay inside its arcs.
 
-The models of 1.1 may be at most 1 ps optimistic against the netlist,
-which covers the 4 fF load falling between two table points and the
-tables' two decimals, and at most 2 ps pessimistic. The views of 1.0 keep
-their allowance of 20 ps of pessimism. The fast model of 1.0 handed over
-as the slow one read up to 268.3 ps optimistic and 199.0 ps pessimistic
-(tests/cases/bad_views.sh). The read-back of the views of 1.1 gave the
-results below.
+The models of 1.1 and 2.0 may be at most 1 ps optimistic against the
+netlist, which covers the 4 fF load falling between two table points and
+the tables' two decimals, and at most 2 ps pessimistic. The views of 1.0
+keep their allowance of 20 ps of pessimism. The fast model of 1.0 handed
+over as the slow one read up to 268.3 ps optimistic and 199.0 ps
+pessimistic (tests/cases/bad_views.sh). The read-back of the views of 1.1
+gave the results below.
 
 ======  ============  ===================================  ==========================
 Corner  Port checks   Most pessimistic                     Most optimistic
@@ -512,9 +679,21 @@ FF      1,804         -0.46 ps, ``cfg_rdata[2]`` setup     +0.12 ps, ``pix_tlast
                                                            setup
 ======  ============  ===================================  ==========================
 
-No port check of 1.1 differs by more than 1 ps. The clock ports and the 17
-unread inputs are not compared. The TT model is loaded and timed alone,
-but it is not compared, because the check makes no TT run of the netlist.
+The read-back of the views of 2.0 in the 2.0 run gave the results below.
+
+======  ============  ===================================  ==========================
+Corner  Port checks   Most pessimistic                     Most optimistic
+======  ============  ===================================  ==========================
+SS      1,804         -0.72 ps, ``cfg_rdata[1]`` setup     +0.21 ps, ``cfg_addr[0]``
+                                                           setup
+FF      1,804         -0.35 ps, ``scan_out[27]`` setup     +0.13 ps, ``pt_in[9]``
+                                                           hold
+======  ============  ===================================  ==========================
+
+No port check of 1.1 or 2.0 differs by more than 1 ps. The clock ports and
+the 17 unread inputs are not compared. The TT model is loaded and timed
+alone, but it is not compared, because the check makes no TT run of the
+netlist.
 
 The views of 1.0 read up to 15.65 ps pessimistic at SS and 7.96 ps at FF,
 both at ``cfg_wdata[10]`` hold, and 12 port checks at SS and 13 at FF

@@ -226,3 +226,26 @@ ID register            0x45504301            0x45504302
 
 The hand-off views of both releases ship; software that reads 0x45504301
 must not read bit 63.
+
+Release 2.0 is release 1.1 with eight sampling lanes instead of ten
+(``LANES`` = 8), built in a smaller outline of its own. Its ports,
+protocol, registers, records and ID register (0x45504302) are those of
+1.1, so software cannot tell the two apart and needs no change. The lane
+count sets the rate at which profiles are sampled, which the table below
+gives for the testbench's workload. It also changes the value that
+STALLS reaches on the same traffic, because that register counts the lane
+cycles lost to bank conflicts.
+
+=================================  ==============  ==============
+Item                               1.1             2.0
+=================================  ==============  ==============
+``LANES``                          10              8
+Workload cycles                    2,277           2,312
+Samples a cycle                    6.20            6.10
+Throughput, of its own peak        61.98%          76.30%
+=================================  ==============  ==============
+
+Peak is one sample a lane a cycle, so 2.0 reaches 76.30% of its own peak
+and keeps 98.5% of the throughput of 1.1. The two releases differ in
+outline, and a chip takes the hand-off views of the one outline that it
+uses (integration notes, section 1).

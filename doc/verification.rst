@@ -552,3 +552,136 @@ unclosed). The copies were not kept. Weak points of the new check: it
 takes the pitch from the bench's own record of what was committed, as the
 model does, not from a register read; and the latency, four-state and scan
 benches read neither bit 63 nor the ID and were run unchanged.
+
+14 Release 2.0
+==============
+
+Release 2.0 is judged by the bench of 1.1, which was locked before the
+work on the derivative, and by the run list of 1.1 (specification,
+section 18). Its design description, ``lanes8/design.json``, names the
+bench files of the 2.0 source copy in build/epc_engine_lanes8/src. Make
+builds that copy from the frozen rtl/ and tb/ with the 1.1 patch and a
+second patch that only sets the top's ``LANES`` default to 8, so the
+bench files are those of 1.1 unchanged. The run list differs in one
+plusarg: the workload run takes ``+lanes=8`` where 1.1 takes
+``+lanes=10``, because the throughput figure divides by a lane count that
+the ports do not show (section 2). The other runs keep the bench's
+default of 8.
+
+Sign-off gave the results in the table below in the 2.0 run.
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Bench                  16 of 16 items: the 12 runs with ``BENCH PASS``, the top
+                       instance, both clock periods and the core reset
+Workload               2,312 cycles, ``sustained_pct`` 76.30 (1.1: 2,277 cycles,
+                       61.98)
+Coverage               lines 892 of 894 (99.78%), branches 453 of 458 (98.91%),
+                       at least 90% each
+Mutants, all modules   27 of 30 caught (90%, at least 85%), one more proved
+                       equivalent
+Mutants, control       19 of 20 caught (95%, at least 70%)
+=====================  ==========================================================
+
+The benches of the project's own checks ran unchanged on the 2.0 sources
+and netlist and passed. The latency bench measured 21 cycles on all 16
+sites (limit 26), the four-state check saw none of its 407 samples
+unknown, and the scan shift compared 3,584 bits through the 32 chains of
+2.0 (12,955 flops).
+
+Coverage misses the two lines and two branches that it misses in 1.1
+(the default arm of the list state's case, and the tile loader's choice
+of a half when both halves hold a loaded tile), and three more branches,
+which reason 3 below explains.
+
+The four survivors are listed in the table below. The first two are
+those of section 11, and the last two are new at eight lanes.
+
+=====================================================  =========================
+Survivor                                               Answer
+=====================================================  =========================
+1: lane 6, ``idle`` without its item, queue and head   not visible (reason 1)
+terms
+29: ``placed_write`` of slot 12 with the term of       not visible (reason 2)
+lanes 0 to 3 inverted
+20: lane 6, ``queue_q[45]`` stuck at 1                 not reachable at
+                                                       ``LANES`` = 8 (reason 3)
+105 (control): ``fill_select[14]`` stuck at 0 in the   not reachable at
+logic of ``placed_sample``                             ``LANES`` = 8 (reason 4)
+=====================================================  =========================
+
+Survivor 29 is the one that the first bench left at eight lanes
+(section 11). Lanes 0 to 3 never land on slot 12 at eight lanes, since
+only lane 4 writes it, in the second round of each profile. The inverted
+term therefore loads the slot's assembly register in every round, but a
+profile takes slots 8 to 15 from its second round itself and never reads
+that register.
+
+Reason 3. Each entry of a lane's point queue holds the sample flag, x and
+y in 23 bits, so bit 45 of ``queue_q`` is the sample flag of entry 1. A
+flag of 0 marks a null, and the site generator deals a null only to a
+lane whose sample index, the deal offset plus the lane number, passes 15
+on the last site of a list. The deal offset (``offset_q``) starts at 0
+and either steps by ``LANES`` modulo 16 or returns to 0. At eight lanes
+it is therefore always 0 or 8, no index passes 15 and no null is ever
+dealt. Every entry that a lane reads holds a flag of 1, which is the
+mutant's value.
+
+Reason 4. ``fill_q``, the profile slot at which the next round lands,
+starts at 0 and advances by the number of samples in the round that are
+not null. With no nulls every round advances it by 8, so it is always 0
+or 8 and ``fill_select[14]`` is never set. In ``placed_sample`` that bit
+would place lane 0 on slot 14, lane 1 on slot 15 and lanes 2 to 7 on
+slots 0 to 5 of the next profile. At eight lanes lane j lands only on
+slot j or slot 8 + j, so none of these pairs occurs, and the bit always
+has the mutant's value.
+
+Neither reason depends on the stimulus, so both mutants are equivalent
+to the RTL at ``LANES`` = 8 for any input, and no test at the ports can
+catch them. The sign-off's mutant check did not prove them equivalent.
+At ten lanes the deal offset takes every even value, the last round of a
+list can hold nulls, and section 11 gives the runs that catch both.
+Coverage shows the same cause. At eight lanes the deal's choice of the
+next site for a lane past sample 15 (``epc_site_generator.sv``, lines 523
+to 525) is never taken, and these are the three branches that coverage
+misses beyond those of 1.1.
+
+Both reasons were confirmed by a probe bound into the top of a bench
+build in a scratch folder, as in the throughput study
+(runs/lanes-throughput.rst). It counted, in every run, the nulls dealt,
+the cycles in which entry 1 of lane 6 held a null, and the rounds at each
+deal offset and fill value. The probe was not kept. It ran with the 2.0
+sources and, as a control, with those of 1.1 at ten lanes, and gave the
+totals over the 12 runs in the table below.
+
+=============================================  ==============  ==============
+Count                                          2.0, 8 lanes    1.1, 10 lanes
+=============================================  ==============  ==============
+Runs with ``BENCH PASS`` and no error          12              12
+Nulls dealt                                    0               120
+Cycles with a null in entry 1 of lane 6        0               5
+Rounds taken by the fit                        14,764          11,883
+Rounds holding a null                          0               27
+Rounds at fill 14                              0               1,490
+Deal offsets and fill values                   0 and 8         every even
+                                                               value
+=============================================  ==============  ==============
+
+At ten lanes the null in entry 1 of lane 6 came up in the directions,
+register-reset and ``edge_last`` runs. The workload run took 1,764 rounds
+at eight lanes and 1,412 at ten, as the throughput study counts them. In
+a second build a force held the sample flag of entry 1 of lane 6 at 1.
+At eight lanes all 12 runs passed. At ten lanes the directions and
+register-reset runs failed, at the fit's assertion that nulls pad only
+the top lanes of a round.
+
+The bench is locked for 2.0, so no test was added for any survivor. The
+items below are not covered at ``LANES`` = 8, besides those of section
+12.
+
+- Survivors 20 and 105, which no input can reach (reasons 3 and 4).
+- Survivors 1 and 29, which no port shows (reasons 1 and 2).
+- Nulls in the lanes, the deal of the next site to a lane past sample
+  15, and rounds that reach into the next profile. Only a build at
+  another lane count reaches them.
