@@ -48,13 +48,15 @@ an identical build (the final DEF has the same checksum), and section
 10.3 gives the read-back of the views of 1.1 in the release run. Figures given
 for 1.0 come from its release build.
 
-Figures given for 2.0 come from the 2.0 run, the sign-off and the
-project's own checks on the 2.0 build (build/epc_engine_lanes8, the layout
-of commit d3dbfcd). The pin positions of 2.0 were read in its LEF, the
-model ranges of section 4.2 in its Liberty views, and its port margins of
-section 10.1 were taken from the timing of that run in the same way as
-those of 1.1. Figures through the SRAMs rest on their typical-only
-Liberty view and are estimates.
+Figures given for 2.0 come from the release run of 2.0, ``make signoff``
+on a fresh clone of commit 43e7e22 (runs/release_2_0.rst), whose final
+DEF and hand-off views equal, file for file, those of the working build
+of 2.0 (the layout of commit d3dbfcd), on which the pin positions were
+first read in its LEF, the model ranges of section 4.2 in its Liberty
+views and the port margins of section 10.1 in its timing, in the same way
+as those of 1.1; the drop by region of section 8.3 was read in the
+per-cell voltages of the release run. Figures through the SRAMs rest on
+their typical-only Liberty view and are estimates.
 
 2 Outline and placement
 =======================
@@ -208,11 +210,11 @@ places of the smaller outline (section 3.1).
 
 Each tree is built inside the block from its pin. The table below gives
 the mean arrival at the port registers, which is the reference of every
-port budget, as the release sign-off of 1.1 and the 2.0 run measured it
-(figures ``clock_arrival_*``, midway between early and late arrival, with
-the 5% derates). The range is that of the clock tree path in the Liberty
-models of the same release for a rising clock with no slew at the pin.
-The models of 1.0 give the ranges of 1.1 within 0.3 ps.
+port budget, as the release sign-off of 1.1 and the release run of 2.0
+measured it (figures ``clock_arrival_*``, midway between early and late
+arrival, with the 5% derates). The range is that of the clock tree path in
+the Liberty models of the same release for a rising clock with no slew at
+the pin. The models of 1.0 give the ranges of 1.1 within 0.3 ps.
 
 =========  ======  ========  ================  ========  ================
 Clock      Corner  1.1       1.1 model         2.0       2.0 model
@@ -373,13 +375,13 @@ Flops     Clock       Chains of 2.0
 261       clk_cfg     31
 ========  ==========  ==========================================================
 
-The ``clk_core`` chains of 2.0 hold 12,435 flops in all and the ``clk_cfg``
-chains 520. Every pattern set is tied to its outline. Release 2.0 reports
-the ID 0x45504302 of 1.1, but its chains differ in length and in content,
-so a pattern set of 1.1 must not be applied to 2.0, nor one of 2.0 to 1.1.
-The tester must select the set by the outline that the chip carries. In
-shift mode the 2.0 run gives a worst setup slack of 6.72 ns at SS and a
-worst hold slack of 12.1 ps at FF.
+The ``clk_core`` chains of 2.0 hold 12,435 flops in all and the
+``clk_cfg`` chains 520. Every pattern set is tied to its outline. Release
+2.0 reports the ID 0x45504302 of 1.1, but its chains differ in length and
+in content, so a pattern set of 1.1 must not be applied to 2.0, nor one of
+2.0 to 1.1. The tester must select the set by the outline that the chip
+carries. In shift mode the release run of 2.0 gives a worst setup slack of
+6.72 ns at SS and a worst hold slack of 12.1 ps at FF.
 
 8 Power
 =======
@@ -458,7 +460,7 @@ The sign-off takes every SRAM at 1.4 mW above its Liberty power, which
 brings the least loaded active bank to 3.02 mW against the 3 mW that the
 requirements take for an active SRAM. The sign-off of 2.0 adds the same
 1.4 mW. The block's own static drop at TT, as the release sign-off of 1.1
-and the 2.0 run computed it, is given in the table below.
+and the release run of 2.0 computed it, is given in the table below.
 
 ===============  ======================  ======================
 Rail             1.1                     2.0
@@ -468,13 +470,12 @@ VSS              2.70% (18.9 mV)         1.92% (13.5 mV)
 Limit per rail   3% (21 mV at 0.7 V)     3% (21 mV at 0.7 V)
 ===============  ======================  ======================
 
-The worst drop of 1.1 lies in the channel of pair 1 in the north bank
-row. With the added straps of section 8.1 the pair channels of 2.0 stay
-within 0.76%, and its worst drop lies in the south inset, between the
-south bank row and the south edge, under the first stage of the
-pass-through bus (x = 156.5 um, y = 5.7 um). The worst drop in each
-region of 2.0, read in the per-cell voltages of the 2.0 run, is given in
-the table below.
+The worst drop of 1.1 lies in the channel of pair 1 in the north bank row.
+With the added straps of section 8.1 the pair channels of 2.0 stay within
+0.76%, and its worst drop lies in the south inset, between the south bank
+row and the south edge, under the first stage of the pass-through bus (x =
+156.5 um, y = 5.7 um). The worst drop in each region of 2.0, read in the
+per-cell voltages of the release run of 2.0, is given in the table below.
 
 =================================  ===============  ===============
 Region                             VDD              VSS
@@ -512,11 +513,12 @@ FF      80.8         40.2         2.4
 
 Leakage includes 2.3 mW of the SRAMs' typical view.
 
-The 2.0 run gives 67.73 mW at TT on the same workload, of which 38.95 mW
-is in the SRAMs and 2.47 mW is leakage. The workload takes 3,238 ns in 2.0
-against 3,218 ns in 1.1, so it costs 219.3 nJ against 229.0 nJ. The SS
-and FF power of 2.0 was computed in the same way, by ``make LANES8=1
-report-power`` with the activity of that run, which gave 68.3 mW at TT:
+The release run of 2.0 gives 67.73 mW at TT on the same workload, of which
+38.95 mW is in the SRAMs and 2.47 mW is leakage. The workload takes 3,238
+ns in 2.0 against 3,218 ns in 1.1, so it costs 219.3 nJ against 229.0 nJ.
+The SS and FF power of 2.0 was computed in the same way, by ``make
+LANES8=1 report-power`` on the working build of 2.0 (the same final DEF)
+with the activity of its record run, which gave 68.3 mW at TT:
 
 ======  ===========  ===========  ===========
 Corner  Power, mW    SRAMs, mW    Leakage, mW
@@ -612,7 +614,8 @@ that path. At setup this leaves out ``cfg_req``, ``cfg_wdata[15:0]``,
 at FF. Inside the block the worst setup slack is 24.0 ps at SS and the
 worst hold slack 12.7 ps at FF.
 
-The 2.0 run, read in the same way, gives the worst slacks below, in ps.
+The release run of 2.0, read in the same way, gives the worst slacks
+below, in ps.
 
 =======================  ===========  ===========  ===========  ===========
 Ports                    Setup SS     Hold SS      Setup FF     Hold FF
@@ -679,7 +682,8 @@ FF      1,804         -0.46 ps, ``cfg_rdata[2]`` setup     +0.12 ps, ``pix_tlast
                                                            setup
 ======  ============  ===================================  ==========================
 
-The read-back of the views of 2.0 in the 2.0 run gave the results below.
+The read-back of the views of 2.0 in the release run of 2.0 gave the
+results below.
 
 ======  ============  ===================================  ==========================
 Corner  Port checks   Most pessimistic                     Most optimistic

@@ -568,7 +568,8 @@ plusarg: the workload run takes ``+lanes=8`` where 1.1 takes
 the ports do not show (section 2). The other runs keep the bench's
 default of 8.
 
-Sign-off gave the results in the table below in the 2.0 run.
+Sign-off gave the results in the table below in the release run of 2.0
+(runs/release_2_0.rst).
 
 =====================  ==========================================================
 Check                  Result

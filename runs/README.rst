@@ -34,6 +34,9 @@ signoff-first     2026-12-22  c8fe85e  10     final  73,286  +4.6    0.0     +6.
 signoff-second    2026-12-22  b0921fe  10     final  73,286  +4.6    0.0     +6.5   0         0    11,598.0
 margins-route     2026-12-22  438b652  10     final  74,772  +24.0   0.0     +13.3  0         0    11,697.5
 eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12.7  0         0    11,726.6
+2.0-place         2026-12-23  d3dbfcd  8      place  65,416  +9.5    0.0     \-     \-        \-    9,847.8
+2.0-final         2026-12-23  d3dbfcd  8      final  64,486  +18.6   0.0     +13.9  0         0    10,193.9
+2.0-signoff       2026-12-23  d3dbfcd  8      final  64,486  +22.6   0.0     +12.1  0         0    10,193.9
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -54,6 +57,13 @@ on, with LANES at its new default of 10, and its placement is identical
 to lanes10-repair. Overflow is counted against the real track capacity.
 Global routing reports about 1,100 gcell edges above the capacity that
 remains after its 25% adjustment, all with free tracks.
+
+The 2.0 runs are release 2.0's flow from its first synthesis
+(runs/lanes8_floorplan.rst). 2.0-final gives the flow's own view of the
+routed-database repair stage, and 2.0-signoff the whole sign-off of the
+same layout (runs/lanes8_signoff.rst), whose count of placed cells equals
+the flow's. Overflow is counted against the real track capacity; the
+adjusted-capacity excess of 2.0-final's global route was 1,513 tracks.
 
 Timing through the SRAMs rests on the typical-only Liberty view of
 ``fakeram_256x64``, so every path through a macro is an estimate.
@@ -78,5 +88,12 @@ Record                    Runs
 ``release_1_0.rst``       release-signoff, release-bars
 ``eco_1_1.rst``           eco-1.1: the change of release 1.1, its
                           bounds and results
+``lanes-throughput.rst``  workload profiles at 8 and 10 lanes: where
+                          the cycles go
+``lanes8_floorplan.rst``  2.0-place, 2.0-final: outline, grid and
+                          floorplan trial of release 2.0
+``lanes8_signoff.rst``    2.0-signoff: first whole sign-off of 2.0, drop
+                          by region and margins
 ``release_1_1.rst``       the release runs of 1.1
+``release_2_0.rst``       the release runs of 2.0
 ========================  =============================================

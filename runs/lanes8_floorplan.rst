@@ -119,7 +119,17 @@ flow (after the tree, at global route and on the routed database) took
 the design to +18.6 ps in the flow's view and +22.6 ps at sign-off, on
 the fit's ``profile_q`` to ``magnitude_q`` path.
 
-4 Not checked
+4 Bump map guard
+================
+
+The grid script stops when a bump's pad lies over anything but two M9
+straps of its rail, or when a strip lacks a column of either rail. With
+the VSS columns set 10 um instead of 15 um east of the VDD columns, in a
+scratch build folder, the floorplan stage stopped as it should::
+
+  Error: stage.tcl, 22 pdn: bump VSS at 23.62 29.650000000000006 lies over 1 M9 straps of its rail, not two
+
+5 Not checked
 =============
 
 One floorplan only was routed; no other region widths or insets were

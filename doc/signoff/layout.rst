@@ -6,28 +6,39 @@
 Sign-off layout
 =======================
 
-These excerpts show the release run of 1.1, ``make signoff`` on a fresh
-clone of commit e479ce8 (signoff/epc_engine_eco.toml, runs/release_1_1.rst).
+These excerpts show the release run of 2.0, ``make signoff`` on a fresh
+clone of commit 43e7e22 (signoff/epc_engine_lanes8.toml,
+runs/release_2_0.rst). The sign-off empties its report folder at every
+run, and the release bars were run next on the same build, so the items
+below are read in the report of that run. Its check lines, notes and
+figures equal those of ``make signoff``.
 
 Placement and routing gave the items below.
 
 ::
 
-  placement taps   12.42 um (at most 30) to a tap; 0 cells are too far
-  placement legal  check_placement: clean
-  routing rules    0 violations
-  routing opens    0 of 78086 signal nets open
-  routing shorts   0 shorts
-  routing top      0 nets above M7
+  placement taps     12.42 um (at most 30), from FILLER_0_1146 at
+                     (63.504, 1.08) to a tap; 0 cells are too far
+  placement legal    check_placement: clean
+  routing rules      0 violations
+  routing opens      0 of 67399 signal nets open
+  routing shorts     0 shorts
+  routing top_layer  0 nets above M7
 
 Power on the workload and the static drop at that power are given below.
 
 ::
 
-  power total  71.15 mW on the run test=workload,seed=1,lanes=10,
+  power total  67.73 mW on the run test=workload,seed=1,lanes=8,
                mode func, corner TT
-  drop/VDD     2.4796 % (at most 3), 17.4 mV at hold16911 (166.509, 3.51)
-  drop/VSS     2.6983 % (at most 3), 18.9 mV at rebuffer224 (166.158, 3.78)
+  drop/VDD     2.1544 % (at most 3), 15.1 mV at rebuffer243 (156.519, 5.67)
+  drop/VSS     1.9239 % (at most 3), 13.5 mV at hold14740 (156.573, 5.94)
+  note: static, with ideal supplies: VDD at the 144 points of
+        power.sources; VSS at the 144 points of power.sources
   note: the power of fakeram_256x64 is only what Liberty and
         power.macro_mw state, if anything, so power and IR drop are
         estimates
+
+Power is 67.73 mW against 71.15 mW for the ten lanes of 1.1. The worst
+drop is 2.15% on VDD, against 2.70% on VSS in 1.1, with the supplies fed
+at 144 points of the bump map of 2.0 in place of 90.
