@@ -9,7 +9,10 @@ ECO_DIFF_DIR = $(realpath $(BUILD))/diff
 # The logic difference: the synthesized netlist of 1.0 against the
 # resynthesized one, register by register. The registers whose next state
 # differs and those without a partner are the difference, so the expected
-# answer is exit 1; every register it finds is listed.
+# answer is exit 1; every register it finds is listed. On the same inputs
+# eqcheck's diagnosis has at times left points undecided (3,223 of them in
+# one CI run, none in the others), so the run is made up to three times
+# until none is; the patch generator refuses a report that still has some.
 define EQCHECK_DIFF_JOB
 input_paths: [in/old.v, in/new.v]
 verilog_design1_top: $(DESIGN_TOP)
@@ -30,9 +33,14 @@ $(ECO_DIFF)/report.json: $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v
 	rm -rf $$folder/in $$folder/report.json; mkdir -p $$folder/in; \
 	cp $(RELEASE_BUILD)/1_synth.v $$folder/in/old.v; cp $(BUILD)/1_synth.v $$folder/in/new.v; \
 	{ echo "$$EQCHECK_DIFF"; echo "threads: $(THREADS)"; echo "$(EQCHECK_LIBS)"; } > $$folder/job.yaml; \
-	status=0; (cd $$folder && $(RUN) eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
-	grep -v "search is at work" $$folder/run.log | grep "Verdict" | cut -c1-300; \
-	if [ $$status -ne 1 ]; then echo "difference: exit $$status, not a found difference"; rm -f $$folder/report.json; exit 1; fi
+	for attempt in 1 2 3; do \
+	  status=0; (cd $$folder && $(RUN) eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	  grep -v "search is at work" $$folder/run.log | grep "Verdict" | cut -c1-300; \
+	  if [ $$status -ne 1 ]; then echo "difference: exit $$status, not a found difference"; rm -f $$folder/report.json; exit 1; fi; \
+	  undecided=$$($(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["diagnosis"]["undecided"])' $$folder/report.json); \
+	  [ "$$undecided" = 0 ] && break; \
+	  echo "difference: attempt $$attempt left $$undecided points undecided"; \
+	done
 
 # The patch is complete when the routed netlist of 1.0 with it is proved
 # against the patched RTL, as a routed netlist is (registers free, with the
