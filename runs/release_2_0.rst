@@ -25,7 +25,13 @@ release-bars            ``signoff run signoff/epc_engine_lanes8.toml --release``
 
 A CI dry run, ``.ci/run`` on another fresh clone (commit d9afcf6, which
 adds only documents to 43e7e22) with an empty HOME and CPUS 0-6, passed
-its 20 steps in 1,555 s, beside the release runs.
+its 20 steps in 1,555 s, beside the release runs. A second one, on
+ebca849, failed the eco-route and eco-routed steps of release 1.1: on the
+same two netlists as every other run, the diagnosis of the change's
+difference job left 3,223 points undecided, and the patch generator
+refused the report. After 66eabda, which runs that job up to three times
+while points stay undecided, a third dry run on 66eabda passed its 20
+steps in 1,616 s.
 
 2 Verdicts
 ==========
