@@ -6,41 +6,38 @@
 # each run works in the real folder with its inputs in in/.
 ECO_DIFF_DIR = $(realpath $(BUILD))/diff
 
-# The logic difference: the synthesized netlist of 1.0 against the
-# resynthesized one, register by register. The registers whose next state
-# differs and those without a partner are the difference, so the expected
-# answer is exit 1; every register it finds is listed. On the same inputs
-# eqcheck's diagnosis has at times left points undecided (3,223 of them in
-# one CI run, none in the others), so the run is made up to three times
-# until none is; the patch generator refuses a report that still has some.
-define EQCHECK_DIFF_JOB
+# The rest of the logic difference: the copies of the synthesized netlists
+# of 1.0 and 1.1 that eco/difference.py writes, with the changed registers
+# cut at their data inputs and the new ones freed, must be proved equal with
+# registers paired (exit 0, every point decided). Clock gates count as
+# enables, since two syntheses share the registers among their gates
+# differently. Only then is the difference kept as difference.json.
+#
+# An earlier form took the difference from eqcheck's diagnosis of the
+# uncut netlists (exit 1). That search did not repeat: runs on the same two
+# netlists left 3,223, 6,428 or 33,148 points undecided, and two runs that
+# decided every point listed 16 of the 18 changed registers (tools/README.rst).
+define EQCHECK_REST_JOB
 input_paths: [in/old.v, in/new.v]
 verilog_design1_top: $(DESIGN_TOP)
 verilog_design2_top: $(DESIGN_TOP)
 report_json: report.json
 log_file: eqcheck.log
 registers: paired
-clock_gates: as_cells
+clock_gates: as_enables
 clock: [clk_core, clk_cfg]
 control_rule: off
-max_reported_differences: 1000
 budget_wall_s: 600
 endef
 
-$(ECO_DIFF)/report.json: export EQCHECK_DIFF = $(EQCHECK_DIFF_JOB)
-$(ECO_DIFF)/report.json: $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v
-	@set -e; mkdir -p $(BUILD)/diff; folder=$(ECO_DIFF_DIR); \
-	rm -rf $$folder/in $$folder/report.json; mkdir -p $$folder/in; \
-	cp $(RELEASE_BUILD)/1_synth.v $$folder/in/old.v; cp $(BUILD)/1_synth.v $$folder/in/new.v; \
-	{ echo "$$EQCHECK_DIFF"; echo "threads: $(THREADS)"; echo "$(EQCHECK_LIBS)"; } > $$folder/job.yaml; \
-	for attempt in 1 2 3; do \
-	  status=0; (cd $$folder && $(RUN) eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
-	  grep -v "search is at work" $$folder/run.log | grep "Verdict" | cut -c1-300; \
-	  if [ $$status -ne 1 ]; then echo "difference: exit $$status, not a found difference"; rm -f $$folder/report.json; exit 1; fi; \
-	  undecided=$$($(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["diagnosis"]["undecided"])' $$folder/report.json); \
-	  [ "$$undecided" = 0 ] && break; \
-	  echo "difference: attempt $$attempt left $$undecided points undecided"; \
-	done
+$(ECO_DIFF)/difference.json: export EQCHECK_REST = $(EQCHECK_REST_JOB)
+$(ECO_DIFF)/difference.json: $(ECO_DIFF)/candidates.json
+	@set -e; folder=$(ECO_DIFF_DIR)/rest; rm -f $@ $$folder/report.json; \
+	{ echo "$$EQCHECK_REST"; echo "threads: $(THREADS)"; echo "$(EQCHECK_LIBS)"; } > $$folder/job.yaml; \
+	status=0; (cd $$folder && $(RUN) eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	grep -v "search is at work" $$folder/run.log | grep "Verdict" | cut -c1-200; \
+	if [ $$status -ne 0 ]; then echo "difference: the rest is not proved equal (exit $$status)"; exit 1; fi; \
+	cp $< $@
 
 # The patch is complete when the routed netlist of 1.0 with it is proved
 # against the patched RTL, as a routed netlist is (registers free, with the

@@ -34,6 +34,11 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 # Constraints
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Constraints for synthesis alone, where a release gives them: gatesyn keeps
+# no margin of its own for what layout loses.
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
+}
 
 # ----------------------------------------------------------------------------
 # Build
