@@ -40,15 +40,30 @@ $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v: FORCE
 # ----------------------------------------------------------------------------
 # The difference is found between the synthesized netlists of 1.0 and 1.1,
 # and the patch is written against the routed netlist of 1.0, reusing its
-# nets where they carry the values that the patch needs. The tool rules that
-# find the difference and prove the patched routed netlist against the RTL
-# of 1.1 are in tools/; they leave $(ECO_DIFF)/report.json and
-# $(ECO_DIFF)/proof.ok.
+# nets where they carry the values that the patch needs.
+#
+# eco/difference.py finds the changed registers by simulation and the new
+# ones by name, and fails unless they are those of eco/difference.txt, the
+# list that the RTL patch gives. It writes copies of both netlists with the
+# changed registers cut at their data inputs and the new ones freed, and the
+# rule in tools/ keeps the difference (difference.json) only once an
+# equivalence run has proved those copies equal. Each step leaves its file
+# only when it passes, so a refused difference is never taken as built.
 ECO_DIFF := $(BUILD)/diff
 ECO_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 
-$(ECO_DIFF)/edits.tcl $(ECO_DIFF)/patched.v &: $(ECO_DIFF)/report.json eco/patch.py $(RELEASE_BUILD)/6_final.odb
-	$(PYTHON_EXE) eco/patch.py --report $< --old $(RELEASE_BUILD)/6_final.v --new $(BUILD)/1_synth.v \
+$(ECO_DIFF)/candidates.json: $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v eco/difference.py eco/difference.txt eco/patch.py
+	@mkdir -p $(ECO_DIFF)/rest/in
+	@rm -f $@ $@.part $(ECO_DIFF)/difference.json $(ECO_DIFF)/rest/in/*.v
+	$(RUN) $(PYTHON_EXE) eco/difference.py --old $(RELEASE_BUILD)/1_synth.v --new $(BUILD)/1_synth.v \
+	  --lef $(ECO_LEFS) --lib $(LIB_SLOW) --expect eco/difference.txt --out $@.part \
+	  --cut-old $(ECO_DIFF)/rest/in/old.v --cut-new $(ECO_DIFF)/rest/in/new.v \
+	  > $(ECO_DIFF)/difference.log 2>&1 || (cat $(ECO_DIFF)/difference.log; exit 1)
+	@grep "^registers:\|DIFFERENCE" $(ECO_DIFF)/difference.log
+	@mv $@.part $@
+
+$(ECO_DIFF)/edits.tcl $(ECO_DIFF)/patched.v &: $(ECO_DIFF)/difference.json eco/patch.py $(RELEASE_BUILD)/6_final.odb
+	$(PYTHON_EXE) eco/patch.py --difference $< --old $(RELEASE_BUILD)/6_final.v --new $(BUILD)/1_synth.v \
 	  --lef $(ECO_LEFS) --lib $(LIB_SLOW) --netlist-out $(ECO_DIFF)/patched.v --edits-out $(ECO_DIFF)/edits.tcl \
 	  > $(ECO_DIFF)/patch.log 2>&1 || (cat $(ECO_DIFF)/patch.log; exit 1)
 	@tail -2 $(ECO_DIFF)/patch.log
