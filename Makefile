@@ -6,15 +6,20 @@ DESIGN_TOP := epc_engine
 
 # ECO=1 builds release 1.1, the change on the routed database of 1.0, in a
 # folder of its own (eco/eco.mk); LANES8=1 builds release 2.0, the
-# eight-lane engine in its own outline (lanes8/lanes8.mk).
+# eight-lane engine in its own outline (lanes8/lanes8.mk); GRADE1500=1 builds
+# release 3.0, the eight-lane engine at 1.5 GHz (grade1500/grade1500.mk).
 ECO ?=
 LANES8 ?=
+GRADE1500 ?=
 ifeq ($(ECO),1)
 BUILD      := build/epc_engine_eco
 DESIGN_JSON := eco/design.json
 else ifeq ($(LANES8),1)
 BUILD      := build/epc_engine_lanes8
 DESIGN_JSON := lanes8/design.json
+else ifeq ($(GRADE1500),1)
+BUILD      := build/epc_engine_grade1500
+DESIGN_JSON := grade1500/design.json
 else
 BUILD      := build/epc_engine
 endif
@@ -53,7 +58,8 @@ DESIGN_JSON ?= design.json
 DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
 RTL_INCLUDE := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
-FUNC_SDC    := constraints/epc_engine_func.sdc
+# Release 3.0 has its own functional constraints, with clk_core at 666 ps.
+FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
 SHIFT_SDC   := constraints/epc_engine_shift.sdc
 PORTS_SDC   := constraints/epc_engine_ports.sdc
 export RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC
@@ -80,6 +86,8 @@ export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7*
 export CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 export SYNTH_EFFORT    ?= medium
+# Constraints for synthesis alone, where a release gives them (grade1500.mk).
+export SYNTH_EXTRA_SDC ?=
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -91,7 +99,7 @@ KIT_SETTINGS     = $(LIB_SLOW) $(LIB_FAST) $(LIB_MACROS) $(TECH_LEF) $(CELL_LEFS
 SYNTH_SETTINGS   = $(SYNTH_CMD) $(KIT_SETTINGS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(DESIGN_TOP) LANES=$(LANES)
 PNR_SETTINGS     = $(PNR_CMD) $(KIT_SETTINGS) $(DESIGN_TOP)
 FLOW_COMMON     := flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(PORTS_SDC)
-SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC)
+SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PORTS_SDC) $(SYNTH_EXTRA_SDC)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
                    flow/epc_engine.pins flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/slices.tcl \
@@ -181,6 +189,16 @@ check-floorplan: $(BUILD)/reports/3_place_check.txt
 bad-inputs: $(BUILD)/3_place.def $(BUILD)/5_route.v
 	CHECK_DIR=build/checks SIM_CPUS=$(CPUS) tests/cases/bad_inputs.sh $(BUILD)/5_route.v $(BUILD)/reports/scan_chains.txt
 
+# Setup endpoints of clk_core under PATH_MARGIN ps on a stage database,
+# grouped by start and end register (reports/PATH_STAGE_groups.txt).
+PATH_STAGE  ?= 3_place
+PATH_MARGIN ?= 15
+.PHONY: report-path-groups
+report-path-groups: $(BUILD)/$(PATH_STAGE).odb scripts/report_path_groups.tcl
+	PATH_STAGE=$(PATH_STAGE) PATH_MARGIN=$(PATH_MARGIN) $(RUN) $(call pnr_stage,scripts/report_path_groups.tcl) \
+	  > $(BUILD)/logs/path_groups_$(PATH_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/path_groups_$(PATH_STAGE).log; exit 1)
+	@head -40 $(BUILD)/reports/$(PATH_STAGE)_groups.txt
+
 early: $(BUILD)/3_place.def
 	$(RUN) signoff run signoff/epc_engine.toml --early $<
 
@@ -193,7 +211,8 @@ doc/epc_engine_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	magick $(BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@
 
 # The feed points of sign-off's [power] table, taken anew from the bump map
-# of the last floorplan: those of 1.0's outline, or of 2.0's with LANES8=1.
+# of the last floorplan: those of 1.0's outline, of 2.0's with LANES8=1 or of
+# 3.0's with GRADE1500=1.
 BUMPS_CONFIG ?= signoff/epc_engine.bumps.toml
 
 bumps: $(BUILD)/2_floorplan.def
@@ -215,3 +234,4 @@ ci:
 include flow/views.mk
 include eco/eco.mk
 include lanes8/lanes8.mk
+include grade1500/grade1500.mk
