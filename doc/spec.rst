@@ -789,7 +789,12 @@ Its sources are a copy of the frozen RTL and bench with the 1.1 patch and
 a second patch that sets the top's ``LANES`` default to 8, in the build
 folder of 2.0; synthesis and the equivalence reference take ``LANES`` = 8
 from its settings. Releases 1.0 and 1.1 keep their sources, flow files and
-databases.
+databases. Each layout stage of 2.0 runs 1.0's script through
+lanes8/stage.tcl, which redefines Tcl's ``source``: it reads
+lanes8/config.tcl after 1.0's settings and reads any flow script that
+lanes8/ holds under the same name in place of 1.0's. lanes8/ holds one
+such script, pdn.tcl, so 1.0's flow/pdn.tcl does not run in 2.0's build
+and lanes8/pdn.tcl does; every other flow script of 1.0 runs as it is.
 
 18.2 Outline
 ------------

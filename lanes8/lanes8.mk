@@ -38,7 +38,9 @@ LANES := 8
 $(BUILD)/1_synth.sum: $(LANES8_SRC)/applied
 
 # Each stage runs 1.0's script through lanes8/stage.tcl, which reads the
-# settings of 2.0 after 1.0's and takes 2.0's own grid script.
+# settings of 2.0 after 1.0's and reads a flow script of lanes8/ in place of
+# 1.0's namesake. The one such script is lanes8/pdn.tcl, so flow/pdn.tcl does
+# not run in 2.0's build.
 pnr_stage = env STAGE_SCRIPT=$(1) $(PNR_CMD) lanes8/stage.tcl
 FLOW_COMMON      += lanes8/config.tcl lanes8/stage.tcl
 FLOORPLAN_INPUTS += lanes8/pdn.tcl
