@@ -64,3 +64,6 @@ doc/epc_engine_grade1500_routed.png: $(GRADE_BUILD)/6_final.def flow/picture.tcl
 	PICTURE=$(GRADE_BUILD)/reports/6_final_full.png PICTURE_DEF=$< PICTURE_WIRES=1 $(VIEW_CMD) flow/picture.tcl \
 	  > $(GRADE_BUILD)/logs/picture.log 2>&1 || (tail -5 $(GRADE_BUILD)/logs/picture.log; exit 1)
 	magick $(GRADE_BUILD)/reports/6_final_full.png -resize 640x -colors 64 -strip $@
+
+# The proof that 3.0's synthesized netlist equals 2.0's register by register.
+include tools/grade1500.mk
