@@ -37,6 +37,14 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 2.0-place         2026-12-23  d3dbfcd  8      place  65,416  +9.5    0.0     \-     \-        \-    9,847.8
 2.0-final         2026-12-23  d3dbfcd  8      final  64,486  +18.6   0.0     +13.9  0         0    10,193.9
 2.0-signoff       2026-12-23  d3dbfcd  8      final  64,486  +22.6   0.0     +12.1  0         0    10,193.9
+3.0-trial1        2026-12-23  \-       8      place  66,565  +7.4    0.0     \-     \-        \-    9,935.2
+3.0-trial1        2026-12-23  \-       8      route  \-      -4.8    -34.0   +6.9   \-        \-   \-
+3.0-trial2        2026-12-23  \-       8      place  66,944  +14.6   0.0     \-     \-        \-    9,988.7
+3.0-trial2        2026-12-23  \-       8      route  \-      +12.0   0.0     +13.7  \-        \-   \-
+3.0-trial3        2026-12-23  \-       8      place  66,619  +12.1   0.0     \-     \-        \-    9,987.0
+3.0-trial3        2026-12-23  \-       8      route  \-      +16.2   0.0     +14.5  \-        \-   \-
+3.0-trial4        2026-12-23  d157135  8      place  66,851  +14.4   0.0     \-     \-        \-   10,022.0
+3.0-trial4        2026-12-23  d157135  8      route  \-      +15.5   0.0     +14.3  0         0    \-
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -97,3 +105,12 @@ Record                    Runs
 ``release_1_1.rst``       the release runs of 1.1
 ``release_2_0.rst``       the release runs of 2.0
 ========================  =============================================
+
+The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
+fixed outline at 666 ps: trial 1 on 2.0's RTL with 2.0's synthesis,
+trials 2 and 3 with the grade's synthesis-only constraints added in two
+steps (working trees ahead of d157135), trial 4 with the result packer
+change as committed in d157135. Their route rows give the flow's figures
+after the repair stage, with both corners in one session; cells and area
+at routing were not read.
+
