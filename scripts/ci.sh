@@ -69,6 +69,19 @@ step lanes8-early    signoff run signoff/epc_engine_lanes8.toml --early build/ep
                        --out build/signoff/ci_lanes8_early -j 4
 
 # ----------------------------------------------------------------------------
+# Release 3.0, the eight-lane engine at 1.5 GHz
+# ----------------------------------------------------------------------------
+step grade1500-sources   make grade1500-sources
+step grade1500-function  signoff run signoff/epc_engine_grade1500.toml --only lock,design,bench \
+                           --out build/signoff/ci_grade1500_function -j 4
+step grade1500-against   make grade1500-against-2.0
+step grade1500-route     make GRADE1500=1 route
+step grade1500-floorplan make GRADE1500=1 check-floorplan
+step grade1500-routed    make GRADE1500=1 check-route
+step grade1500-early     signoff run signoff/epc_engine_grade1500.toml --early build/epc_engine_grade1500/3_place.def \
+                           --out build/signoff/ci_grade1500_early -j 4
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
