@@ -502,3 +502,93 @@ so C1 to C5 here are not the findings of section 1.
      - placed trial at +9.5 ps, whose worst paths are logic depth in the
        interpolation and fit adder chains with no long wire, and sign-off
        at +22.6 ps at SS (runs/lanes8_floorplan.rst, section 3)
+
+3 Speed grade (release 3.0)
+===========================
+
+The plan of the 1.5 GHz grade (architecture, section 14) was reviewed
+before any work on it, after a first plan at 1.6 GHz was dropped on the
+same review. Its findings carry the letter G. Section 1's IDs and those
+of section 2 are not these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - G1
+     - A crossbar split of four 64-bit words a lane adds 2,048 flops;
+       with the other stages some 4,000, or 547 flops a chain against 500
+       with the 32 scan ports, and more area than 1.0's slot leaves.
+     - serious
+     - The crossbar stays one cycle; ``clk_core`` flops at most 15,000,
+       counted at every synthesis.
+     - the grade's synthesis: no flop added, 12,961 registers (12,435 on
+       ``clk_core``), chains of 414 to 416 flops (scan check of the grade;
+       runs/grade1500_trial.rst); the crossbar's group reads +29.8 ps
+       placed
+   * - G2
+     - The stage table left out the one-cycle handshakes (round pop,
+       deal) and the divide, and a look-ahead count would cost a cycle.
+     - serious
+     - Replanned at 666 ps; every register group under the margin in
+       the grade's placed trial is listed with its change.
+     - trial record (runs/grade1500_trial.rst, sections 2 and 3): with
+       synthesis aimed at 666 ps only the result FIFO's port group stayed
+       under the margin and was changed; the handshakes keep one cycle
+       with no scheme, and the latency check reads 21 cycles
+   * - G3
+     - The lane output FIFO was not resized for a longer grant-to-pop,
+       and the site credits' mean hold (37.3 cycles) could make them
+       limit the clip.
+     - serious
+     - Lane FIFO to 10 with an added interpolation stage; workload
+       profile on the trial; credits raised if they limit.
+     - replanned: no interpolation stage was needed, so grant-to-pop and
+       the FIFO of nine stay; the grade's workload profile shows a mean
+       hold of 36.9 cycles, 14.3 of 16 credits held and no deal waiting
+       for a credit (specification, section 19.5)
+   * - G4
+     - 2.0's shared settings bind mode func to the 714 ps constraints and
+       charge each SRAM for 1.4 GHz; an include cannot override them, and
+       a copy of 2.0's design description keeps 0.714 ns.
+     - serious
+     - The grade has its own settings file (its functional constraints at
+       666 ps, its SRAM charge) and its own design description at 0.666
+       ns; 1.0's to 2.0's files stay.
+     - sign-off of the grade (sdc, power and bench checks at 666 ps)
+   * - G5
+     - The south input budget was misstated for 1.6 GHz.
+     - minor
+     - At 666 ps the inside of ``pt_in`` to its flop is 325 ps.
+     - specification, section 19.3; slack check of the grade
+   * - G6
+     - The grant loop's clock credit was misstated.
+     - minor
+     - Figure fixed: 13.7 ps at 1.0.
+     - the grade's routed trial reads the loop at +36.0 ps with 10.5 ps
+       credited (runs/grade1500_trial.rst, section 4)
+   * - G7
+     - A cell ceiling of twice the placed estimate allows far more cells
+       than one level serves.
+     - minor
+     - Ceiling 110,000 synthesized cells.
+     - size check of the grade (53,675 cells)
+   * - G8
+     - Running the releases' flows side by side does not keep CI near 30
+       minutes, since each layout repeats only at its pinned thread count.
+     - minor
+     - Thread counts stay pinned; CI's step list is set from a measured
+       dry run, and the README says which steps only ``make signoff``
+       runs.
+     - CI dry run with the grade's steps (README, section 3)
+   * - G9
+     - 2.0's worst drop scaled to 1.6 GHz reaches the 2.5% mark.
+     - minor
+     - At 1.5 GHz about 2.3% expected; judged by region on the grade's
+       layout.
+     - ir check of the grade, by region (specification, section 19.6)

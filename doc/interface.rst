@@ -249,3 +249,25 @@ Peak is one sample a lane a cycle, so 2.0 reaches 76.30% of its own peak
 and keeps 98.5% of the throughput of 1.1. The two releases differ in
 outline, and a chip takes the hand-off views of the one outline that it
 uses (integration notes, section 1).
+
+Release 3.0 is release 2.0 at ``clk_core`` = 666 ps (1.5 GHz) in an
+outline of its own. Its ports, protocol, registers, records, ID register
+(0x45504302) and pipeline are those of 2.0, and its synthesized netlist is
+proved equal to 2.0's register by register, so software needs no change.
+The stream timing at the pins is stated in ns as before, so each budget
+takes a larger share of the shorter cycle (specification, section 19.3).
+The register port stays at 250 MHz. On the testbench's workload 3.0 takes
+fewer core cycles than 2.0; 2.0's RTL run by the same bench at 666 ps
+takes the same 2,273 cycles, so the difference comes from the bench's
+clocks, not from the engine, and its cause was not traced further.
+
+=================================  ==============  ==============
+Item                               2.0             3.0
+=================================  ==============  ==============
+``clk_core``                       714 ps          666 ps
+Workload cycles                    2,312           2,273
+Samples a cycle                    6.10            6.21
+Samples a second                   8.54 G          9.31 G
+Throughput, of its own peak        76.30%          77.61%
+Profile latency                    21 cycles       21 cycles
+=================================  ==============  ==============

@@ -754,6 +754,10 @@ change on the routed database of 1.0, not by a new placement or route.
 Release 2.0 is release 1.1 at eight lanes in its own outline (section
 18); software sees the same ID as for 1.1.
 
+Release 3.0 is release 2.0 closed at 1.5 GHz in its own outline (section
+19); its netlist is proved equal to 2.0's register by register, and
+software sees the same ID.
+
 18 Release 2.0: eight lanes
 ===========================
 
@@ -860,3 +864,139 @@ flops on 32 chains, the ``clk_core`` chains of 414 to 416 flops and the
 ``clk_cfg`` chains 30 and 31 of 259 and 261. The chains differ from those
 of 1.0 and 1.1, although the ID register is the same, so a pattern set
 belongs to one outline (integration notes, section 7).
+
+19 Release 3.0: the 1.5 GHz grade
+=================================
+
+19.1 What changes
+-----------------
+
+Release 3.0 is the engine of release 2.0 closed at ``clk_core`` = 666 ps
+(1.5 GHz), for a beam group of 12.0 Gpixel/s at eight pixels a cycle.
+The function at the ports, the registers, the record format, the ID
+(0x45504302), eight lanes and every target of the requirements are those
+of 2.0; port budgets stay as stated in ns, so the inside of each port
+path loses 48 ps (section 19.3). The top module and the LEF macro stay
+``epc_engine``, and a chip uses one of the three outlines.
+
+Its sources are a copy of the frozen RTL and bench with the 1.1 patch,
+the 2.0 patch and the grade's own change (grade1500/rtl/, one patch a
+unit) in the build folder of 3.0. The grade changes one unit, the result
+packer (section 19.4); no pipeline stage is added, so the pipeline of
+section 9 and the latency of 21 cycles hold unchanged. make proves the
+synthesized netlist of 3.0 equal to that of 2.0 register by register
+(``make grade1500-against-2.0``), and a wrong next-value term in the
+packer's change fails that proof.
+
+Each layout stage of 3.0 runs 1.0's script through grade1500/stage.tcl,
+which reads lanes8/config.tcl and grade1500/config.tcl after 1.0's
+settings and swaps exactly the scripts that it lists: flow/pdn.tcl is read
+as lanes8/pdn.tcl, 2.0's grid. Every other flow script of 1.0 runs as it
+is.
+
+19.2 Outline
+------------
+
+The first synthesis of 3.0 at 666 ps gave 53,089 cells, 12,961 registers
+and 8,205 um2, with the 18 macros 20,846 um2. At 56% utilization and a
+width of 1.5 times the height, rounded to whole row pairs, the core is
+236.520 x 157.680 um, and with 1.0's margins the die is 239.760 x
+159.840 um, 38,323 um2, 5.2% under the 40,423 um2 of 1.0's slot. The
+settings of 3.0 give that core size, and its sign-off goal holds the die
+to it. The builds that followed added the synthesis-only constraints and
+the packer change (53,675 cells, 8,304 um2), in the same outline.
+
+19.3 Timing
+-----------
+
+At 666 ps the budget of one stage at the slow corner is that of section 11
+with 48 ps less: about 507 ps for logic and wire. Port paths keep their
+budgets in ns, so the inside of each path is 48 ps shorter than at 2.0:
+
+=====================================  ===========  ===========
+Path                                   2.0          3.0
+=====================================  ===========  ===========
+West stream pin to its flop            403 ps       355 ps
+``pt_in`` to its flop, flop to
+``pt_out``                             373 ps       325 ps
+Flop to a result pin, ``res_tready``
+to its flop                            333 ps       285 ps
+=====================================  ===========  ===========
+
+Synthesis reads constraints of its own beside the functional ones
+(constraints/epc_engine_grade1500_synth.sdc), which layout and sign-off
+do not read. A routed trial of 2.0's RTL at 666 ps (runs/grade1500_trial.rst)
+left 1,901 endpoints in 132 register groups under 63 ps of slack and its
+worst group at +6.6 ps: synthesis had judged the clock missed by 60 ps
+only because of the core reset's one-gate paths to the stream ready
+outputs, to which it adds the clock tree's depth, and it had built the
+register paths just fast enough for ideal clocks. The synthesis-only
+file therefore leaves those reset paths out and times with a late derate
+of 10% in place of 5%. The block's margins stay 15 ps of setup at SS and
+10 ps of hold at FF.
+
+19.4 Result FIFO head
+---------------------
+
+The plan's table of paths that miss 666 ps (architecture, section 14.3)
+was read on 1.0's routed database, synthesized for 714 ps. In the grade's
+own trials every register group met the 15 ps margin once synthesis was
+aimed at 666 ps, except the result stream's ready into the result FIFO
+(``res_tready`` to ``head_data_q``, 64 endpoints, +11.9 ps, and to
+``queue_count_q``, +11.8 ps). The packer therefore computes the next value
+of each register that the stream ready steers (head data, head last,
+write and read pointers, count) twice, for a head that leaves and for one
+that stays, and the stream ready only selects between the two. With that
+change the worst group reads +15.4 ps on the routed trial. The other
+rows of the plan's table (interpolation, fit, divide, lane sample points,
+crossbar, clock-gate enables) kept their RTL: their groups read +16.4 ps
+and more.
+
+The grant loop stays one cycle, as the requirements fix it; its worst
+path (a lane's request head through the winner search to a lane's
+in-flight count) reads +36.4 ps on the routed trial with the 2.0 RTL of
+the loop. The round pop and the deal keep one cycle each with no added
+scheme.
+
+19.5 Pipeline, latency and throughput
+-------------------------------------
+
+No stage is added, so the planned 24 cycles (interpolation, fit and
+divide each one more) are not needed: the profile latency stays 21 cycles
+against the limit of 26, and the lane output FIFO stays at nine entries
+(its size follows the nine cycles from grant to pop, which do not change).
+The workload run takes 2,273 cycles at 666 ps, 77.61% of peak or 6.21
+samples a cycle (9.31 Gsample/s), against 2,312 cycles, 76.30% and 6.10 at
+714 ps. 2.0's own RTL, run by the same bench at 666 ps, also takes 2,273
+cycles, so the difference comes from the bench's clocks (the register port
+stays at 250 MHz), not from the grade's change; its cause inside the run
+was not traced further.
+
+The workload profile (scripts/lanes_profile.sh 8 with the grade's design
+description) shows the site credits as they were at 2.0: a site holds its
+credit 36.9 cycles on average (32,543 credit cycles over 882 sites; 2.0:
+37.3), 14.3 of the 16 credits are held on average (2.0: 14.2), and no
+deal waits for a credit (``deal_none_no_credit`` 0). The credits and the
+result FIFO therefore stay at 16.
+
+19.6 Floorplan, power and scan
+------------------------------
+
+The data flow, regions, macro arrangement, slices, grid and bump map are
+those of 2.0 (section 18), drawn by the same scripts in 3.0's outline:
+pins re-anchored to its edges in 1.0's order, ``pt_in`` and ``pt_out`` at
+equal x offsets and bit order, each rail's bumps 40 um apart (144 feed
+points a rail). The floorplan was accepted on trial 4 of the trial record,
+whose global route had no gcell edge over its real capacity and whose
+detailed route was clean.
+
+Each SRAM is charged 1.69 mW on top of its Liberty power in sign-off, so
+that the least active bank SRAM (1.53 mW by Liberty on the workload at
+1.5 GHz) stands at 3.21 mW, the requirements' 3 mW scaled with the clock.
+The static drop is judged over the block, in the pair channels, in the
+south inset under the pass-through's first stage (2.0's worst) and in the
+east strip, against 3% per rail.
+
+Scan is built as for 2.0: 12,955 flops on 32 chains, the ``clk_core``
+chains of 414 to 416 flops (12,435 flops) and the ``clk_cfg`` chains 30
+and 31 of 259 and 261. The grade adds no flop.
