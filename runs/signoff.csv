@@ -29,6 +29,21 @@ epc_engine_eco,setup_slack_ns,0.024006
 epc_engine_eco,synth_cells,60803
 epc_engine_eco,timed_endpoints,62514
 epc_engine_eco,wire_length_um,830564
+epc_engine_grade1500,bench_cycles,2273
+epc_engine_grade1500,bench_sustained_pct,77.61
+epc_engine_grade1500,cell_area_um2,10439.5
+epc_engine_grade1500,core_area_um2,37294.5
+epc_engine_grade1500,die_area_um2,38323.2
+epc_engine_grade1500,excepted_endpoints,4442
+epc_engine_grade1500,exceptions,18
+epc_engine_grade1500,hold_slack_ns,0.01393
+epc_engine_grade1500,max_delays_ns,14.666
+epc_engine_grade1500,period_ns,0.666
+epc_engine_grade1500,power_mw,76.1022
+epc_engine_grade1500,setup_slack_ns,0.015593
+epc_engine_grade1500,synth_cells,53657
+epc_engine_grade1500,timed_endpoints,57065
+epc_engine_grade1500,wire_length_um,742455
 epc_engine_lanes8,bench_cycles,2312
 epc_engine_lanes8,bench_sustained_pct,76.3
 epc_engine_lanes8,cell_area_um2,10193.9

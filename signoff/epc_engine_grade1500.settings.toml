@@ -107,8 +107,10 @@ reason = "the status copy stays still until the register side acknowledges the p
 # Power
 # ----------------------------------------------------------------------------
 [power]
-# An active bank SRAM drew 1.62 to 1.66 mW by its Liberty on the workload at
-# 1.4 GHz (1.62 mW scales to 1.74 mW at 1.5 GHz). The specification takes
-# each active SRAM at 3.21 mW at 1.5 GHz, the requirements' 3 mW scaled with
-# the clock, so every SRAM instance gets 1.48 mW more.
-macro_mw.fakeram_256x64 = 1.48
+# An active bank SRAM draws 1.53 to 1.60 mW by its Liberty on the workload at
+# 1.5 GHz (instance table of the grade's first whole sign-off), because its
+# clock is gated whenever it is not read. The specification takes each
+# active SRAM at 3.21 mW at 1.5 GHz, the requirements' 3 mW scaled with the
+# clock, so every SRAM instance gets 1.69 mW more (the lowest active bank
+# then at 3.22 mW).
+macro_mw.fakeram_256x64 = 1.69

@@ -15,3 +15,13 @@ build = "build/epc_engine_grade1500"
 synth = "$build/1_synth.v"
 def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The outline of 3.0 followed from its first synthesis at 56% and is fixed
+# at 239.760 x 159.840 um (specification, section 19.2), so the die goal
+# comes down from the limits' 40,423 um2 to it.
+[[goal]]
+figure = "die_area_um2"
+max = 38324
