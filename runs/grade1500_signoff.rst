@@ -55,6 +55,26 @@ Static drop, VSS            2.04%           2.05% (14.4 mV)
 ==========================  ==============  ==============
 
 Both drops peak in the south inset under the pass-through's first stage
-(VDD at x 155.1 um, y 5.1 um), as in 2.0 (2.15% at x 156.5 um). The
-drop in the pair channels and the east strip was not read by region in
-this run. Power stays under the limit of 78.0 mW.
+(VDD at x 155.1 um, y 5.1 um), as in 2.0 (2.15% at x 156.5 um). The worst
+drop by region, read from the second run's per-pin voltages by
+``scripts/report_drop_regions.py build/epc_engine_grade1500/6_final.def
+build/signoff/g_power/ir`` (regions from the bank macros' places in the
+final DEF):
+
+=================================  ==============  ==============
+Region                             VDD             VSS
+=================================  ==============  ==============
+Pair channels 0, 1 and 3           0.45 to 0.56%   0.45 to 0.52%
+Pair channel 2 (plain grid)        0.85%           0.73%
+East strip                         0.57%           0.59%
+Lane corridor                      0.73%           0.63%
+West strip                         0.57%           0.51%
+Bank rows (over the macros)        0.77%           0.71%
+North inset                        1.12%           1.22%
+South inset                        2.23%           2.05%
+=================================  ==============  ==============
+
+Against 2.0 (runs/lanes8_signoff.rst) every region rises by at most 0.1
+points, and the south inset by 0.08; all stay under the 3% limit and the
+plan's 2.5% mark, so 2.0's grid and bump map were kept. Power stays under
+the limit of 78.0 mW.
