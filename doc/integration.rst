@@ -17,7 +17,7 @@ records leave the east edge for the aggregator, and a 288-bit bus passes
 through it from the defect-detection engine to the south to the frame
 aggregator to the north.
 
-These notes describe releases 1.1 and 2.0. The hand-off views of 1.1 are
+These notes describe releases 1.1 and 2.0, and section 11 release 3.0. The hand-off views of 1.1 are
 built in build/epc_engine_eco. Release 1.1 is an engineering change on the
 routed layout of release 1.0, and the views of 1.0 still ship in
 build/epc_engine. At the ports 1.0 and 1.1 differ in two values
@@ -716,3 +716,163 @@ with those inputs timed one at a time. An integrator who uses the views of
 a gate whose tied inputs switch together is in fact faster. The sign-off
 ignores this throughout the block, so its hold margins rest on one input
 switching at a time.
+
+11 Release 3.0
+==============
+
+Release 3.0 is the engine of 2.0 closed at ``clk_core`` = 666 ps (1.5
+GHz) in an outline of its own (specification, section 19). Its ports,
+function, records, ID register (0x45504302), pipeline, latency, port
+budgets in ns and resets are those of 2.0, and its synthesized netlist is
+proved equal to 2.0's register by register. Its hand-off views are built
+in build/epc_engine_grade1500 and carry the top and LEF macro
+``epc_engine``; a chip uses one of the three outlines for all its engines.
+The figures below were read on the working build of 3.0 (d157135's layout
+with the sign-off settings of e77b580): the sign-off's path lists and
+clock figures of its first whole sign-off, the drop and power of its
+second power and drop run, the pins in its LEF and the model ranges in
+its Liberty views (runs/grade1500_signoff.rst). The release run of 3.0
+rebuilds that layout from a clean checkout, and section 11.7 says whether
+its final DEF and views are the same.
+
+11.1 Outline and pins
+---------------------
+
+The die is 239.760 x 159.840 um (38,323 um2), 0.810 um wider and 0.540
+um higher than 2.0's and 5.2% under 1.0's 40,423 um2. Regions, macros and
+pin order are those of 2.0, re-anchored to the new edges by the same
+rules. Bit i of ``pt_in`` and of ``pt_out`` stands at 133.980 + 0.096 i
+um from the west edge, on M5, as in 2.0, so the south sender and the north
+aggregator of 2.0 line up with 3.0 as well. The LEF read-back of section
+10.3 found the LEF equal to the die, 922 of 922 ports on their edge and
+layer at the group spacing, and the 288 pass-through bits at equal
+offsets.
+
+11.2 Clocks
+-----------
+
+``clk_core`` runs at 666 ps and ``clk_cfg`` at 4 ns; the crossings still
+assume ``clk_core`` at least three times as fast as ``clk_cfg``. Mean
+arrival at the port registers (the reference of every port budget) and
+the range of the clock tree path in the Liberty models, as in section 4.2:
+
+=========  ======  ========  ================  ========  ================
+Clock      Corner  2.0       2.0 model         3.0       3.0 model
+                   mean, ps  range, ps         mean, ps  range, ps
+=========  ======  ========  ================  ========  ================
+clk_core   SS      243.1     214.2 to 258.7    245.8     219.2 to 259.2
+clk_core   TT      183.8     162.9 to 196.3    184.1     165.3 to 194.4
+clk_core   FF      150.8     134.6 to 162.1    150.1     135.6 to 160.3
+clk_cfg    SS      98.7      69.7 to 79.9      101.2     68.5 to 83.3
+clk_cfg    TT      71.6      53.4 to 61.4      72.8      52.0 to 63.7
+clk_cfg    FF      57.5      44.4 to 51.5      57.4      42.9 to 52.4
+=========  ======  ========  ================  ========  ================
+
+The register skew on port paths is 7.8 ps at SS (6.8 ps TT, 5.9 ps FF)
+for ``clk_core`` and 4.5 ps for ``clk_cfg``. The top's tree must reach
+the engine's ``clk_core`` pin 245.8 ps at SS ahead of the neighbours'
+flops (section 4.3).
+
+11.3 Port budgets
+-----------------
+
+The budgets of section 5 hold in ns, so at 666 ps the inside of each port
+path is 48 ps shorter than in 2.0: 355 ps from a west pin to its flop, 325
+ps from ``pt_in`` and to ``pt_out``, 285 ps from a flop to a result pin
+and from ``res_tready`` to its flop. Worst slacks against those budgets,
+in ps, read in the first whole sign-off's path lists (the worst path into
+each register or port, functional mode), with 2.0's release run beside:
+
+=======================  ==========  ==========  ==========  ==========
+Ports                    Setup SS    Hold SS     Setup FF    Hold FF
+                         3.0 (2.0)   3.0 (2.0)   3.0 (2.0)   3.0 (2.0)
+=======================  ==========  ==========  ==========  ==========
+pix_*, edge_* inputs     49.0        44.1        186.3       24.7
+                         (59.5)      (69.7)      (207.1)     (24.7)
+pix_tready, edge_tready  113.2       165.7       230.0       79.0
+                         (157.0)     (187.1)     (284.1)     (84.5)
+res_tready               15.6        50.6        120.0       26.2
+                         (30.5)      (53.9)      (152.4)     (26.6)
+res_* outputs            66.8        93.8        166.5       46.3
+                         (76.0)      (102.8)     (197.0)     (48.4)
+pt_in                    69.1        76.6        202.8       26.2
+                         (116.7)     (78.8)      (249.2)     (23.1)
+pt_out                   140.8       98.5        235.7       41.5
+                         (146.5)     (115.4)     (266.1)     (53.2)
+cfg_* inputs             1,814.9     50.4        2,091.5     17.5
+                         (1,708.8)   (47.5)      (2,035.6)   (14.9)
+cfg_ack, cfg_rdata       1,900.9     157.7       2,154.9     70.9
+                         (1,966.7)   (168.7)     (2,170.6)   (77.0)
+scan_in                  86.7        57.5        225.0       18.1
+                         (149.4)     (67.5)      (280.8)     (23.3)
+scan_out                 132.0       101.2       231.1       47.4
+                         (143.6)     (112.1)     (276.2)     (49.0)
+=======================  ==========  ==========  ==========  ==========
+
+The 3.0 figures take the worst path of the list into each endpoint, from
+or to a port of the group; the stream readies' setup figure of 3.0 is
+from their ready register, where 2.0's row gives the reset pin's path.
+The worst of all is ``res_tready`` into the result FIFO's head, +15.6 ps
+at SS, which is also the block's worst setup slack; the worst hold slack
+is +13.9 ps at FF.
+
+11.4 Scan
+---------
+
+Scan is built by location as in 2.0: 12,955 flops on 32 chains, the
+``clk_core`` chains of 414 to 416 flops and the ``clk_cfg`` chains 30 and
+31 of 259 and 261. The chains of 3.0 are stitched in its own outline, so
+a pattern set belongs to the outline of the chip (section 7).
+
+11.5 Bumps, drop and power
+--------------------------
+
+The bump map of 2.0 is drawn in 3.0's outline: each rail 24 bumps 40 um
+apart, VDD columns at 13.620 + 40 k um and VSS columns 15 um east of them
+(as in 2.0), VDD rows at 9.920 + 40 k um and VSS rows 20 um above them
+(0.270 um higher than in 2.0, with the taller die). Each SRAM is charged
+1.69 mW on top of its Liberty power, so that the least active bank SRAM
+stands at 3.21 mW. The static drop at TT is 2.23% (15.6 mV) on VDD and
+2.05% on VSS, at worst in the south inset under the pass-through's first
+stage; by region:
+
+=================================  ==============  ==============
+Region                             2.0, VDD        3.0, VDD / VSS
+=================================  ==============  ==============
+Pair channels 0, 1 and 3           0.47 to 0.54%   0.45 to 0.56% / 0.45 to 0.52%
+Pair channel 2 (plain grid)        0.76%           0.85% / 0.73%
+East strip                         0.52%           0.57% / 0.59%
+Lane corridor                      0.67%           0.73% / 0.63%
+South inset                        2.15%           2.23% / 2.05%
+=================================  ==============  ==============
+
+The chip keeps the rest of the 3% between its bumps and the engine's M9,
+as for 2.0 (section 8.3). Workload power, with the sign-off's SRAM charge:
+
+======  ===========  ===========  ===========
+Corner  Power, mW    SRAMs, mW    Leakage, mW
+======  ===========  ===========  ===========
+SS      71.9         44.9         3.5
+TT      76.1         44.9         2.5
+FF      85.6         44.9         2.4
+======  ===========  ===========  ===========
+
+TT is the sign-off's figure; SS and FF were computed by ``make
+GRADE1500=1 report-power`` with the sign-off's activity (76.7 mW at TT by
+that script). The workload takes 3,010 ns at 666 ps, so it costs 229.1 nJ
+(2.0: 219.3 nJ), 50.7 pJ a cycle against 48.4 pJ.
+
+11.6 Views
+----------
+
+The models are written as those of 1.1 and 2.0 (section 10.3), each
+corner in a session of its own. Read back against the netlist and SPEF
+over 1,804 port checks, model minus netlist is -0.82 ps (``scan_out[22]``
+setup, pessimistic) to +0.22 ps (``cfg_wdata[5]`` setup) at SS and -0.39
+to +0.11 ps at FF, within the 1 ps optimistic and 2 ps pessimistic
+tolerance.
+
+11.7 Release run
+----------------
+
+Pending: the release run of 3.0 on a clean checkout (runs/release_3_0.rst).

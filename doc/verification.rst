@@ -686,3 +686,55 @@ items below are not covered at ``LANES`` = 8, besides those of section
 - Nulls in the lanes, the deal of the next site to a lane past sample
   15, and rounds that reach into the next profile. Only a build at
   another lane count reaches them.
+
+15 Release 3.0
+==============
+
+Release 3.0 is judged by the same locked bench and run list as 2.0
+(section 14), from its own design description,
+``grade1500/design.json``, which names the bench files of the 3.0 source
+copy and gives ``clk_core`` 0.666 ns, so the bench, the power check and
+sign-off run at 666 ps. The copy is the frozen rtl/ and tb/ with the 1.1
+patch, the 2.0 patch and the grade's result packer patch; the bench files
+are those of 1.1 unchanged.
+
+Sign-off gave the results below in the first whole sign-off of 3.0
+(runs/grade1500_signoff.rst); the release run is recorded in
+runs/release_3_0.rst.
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Bench                  16 of 16 items: the 12 runs with ``BENCH PASS``, the top
+                       instance, both clock periods and the core reset
+Workload               2,273 cycles, ``sustained_pct`` 77.61 (2.0: 2,312 cycles,
+                       76.30 at 714 ps)
+Coverage               lines 909 of 913 (99.56%), branches 472 of 479 (98.54%),
+                       at least 90% each
+Mutants, all modules   27 of 30 caught (90%, at least 85%), one more proved
+                       equivalent
+Mutants, control       19 of 20 caught (95%, at least 70%)
+=====================  ==========================================================
+
+The benches of the project's own checks passed on the 3.0 sources and
+netlist: the latency bench measured 21 cycles (limit 26), the four-state
+check saw none of its 407 samples unknown, and the scan shift compared
+3,584 bits through the 32 chains (12,955 flops). The synthesized netlist
+of 3.0 is proved equal to 2.0's register by register (``make
+grade1500-against-2.0``), and the same proof answered NOT-EQUIVALENT on a
+copy whose packer patch read the queue on a staying head whatever the
+head held.
+
+The survivors are those of 2.0 (section 14): mutants 1, 20, 29 and 105.
+Coverage misses the lines and branches that it misses in 2.0 in the site
+generator and tile loader, and, new in the packer's change, the count's
+and read pointer's terms for a head that stays while the queue is read
+(``epc_result_packer.sv`` lines 115, 132 and 133 of the 3.0 copy). Those
+terms need an empty head and a non-empty queue at once, which the packer
+never holds, since the head takes the queue's oldest entry whenever it is
+free; they are kept because the next value is written out for both
+values of the stream ready, as the change intends.
+
+The bench at 666 ps takes 2,273 cycles on the workload, and 2.0's RTL run
+by it at 666 ps takes the same 2,273, against 2,312 at 714 ps: the
+change comes from the bench's clocks, and its cause was not traced.

@@ -51,6 +51,8 @@ BUMPS_CONFIG     := signoff/epc_engine_grade1500.bumps.toml
 # The models are written as those of 1.1 and 2.0 are (integration notes,
 # section 10).
 export VIEW_HOOK       := views_model.tcl
+# The SRAM charge of 3.0's sign-off settings, for the power at each corner.
+export POWER_SRAM_MW   := 1.69
 export CHECK_PESSIMISM := 2.0
 VIEW_INPUTS += $(FLOW_HOOKS)/views_model.tcl
 

@@ -5,7 +5,9 @@
 set corner   $::env(POWER_CORNER)
 set activity $::env(POWER_ACTIVITY)
 set spef     $::env(POWER_SPEF)
-set sram_mw  1.4
+# Each SRAM's charge on top of its Liberty power, as the build's sign-off
+# settings give it: 1.4 mW for 1.0 to 2.0, 1.69 mW for 3.0 (POWER_SRAM_MW).
+set sram_mw  [expr {[info exists ::env(POWER_SRAM_MW)] ? $::env(POWER_SRAM_MW) : 1.4}]
 
 proc stop {message} {
   puts "FAIL: $message"
@@ -77,7 +79,8 @@ if {$applied < $lines * 0.9} { stop "only $applied of $lines activity names foun
 # Power
 # ----------------------------------------------------------------------------
 # The SRAM model has a typical view only, and every instance is charged the
-# sign-off's 1.4 mW on top of it to reach the 3 mW of an active bank.
+# sign-off's SRAM charge on top of it, so that an active bank reaches the
+# specification's figure.
 set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64"]
 set macro_count [llength $macros]
 if {$macro_count != 18} { stop "$macro_count SRAMs found, 18 expected" }
