@@ -732,8 +732,7 @@ with the sign-off settings of e77b580): the sign-off's path lists and
 clock figures of its first whole sign-off, the drop and power of its
 second power and drop run, the pins in its LEF and the model ranges in
 its Liberty views (runs/grade1500_signoff.rst). The release run of 3.0
-rebuilds that layout from a clean checkout, and section 11.7 says whether
-its final DEF and views are the same.
+rebuilt that layout from a clean checkout unchanged (section 11.7).
 
 11.1 Outline and pins
 ---------------------
@@ -875,4 +874,8 @@ tolerance.
 11.7 Release run
 ----------------
 
-Pending: the release run of 3.0 on a clean checkout (runs/release_3_0.rst).
+The release run of 3.0, ``make signoff`` with the release bars on a
+fresh clone of e77b580 (runs/release_3_0.rst), gave SIGNOFF PASS for 3.0
+with every own check passing. Its final DEF (55105f08...) and every
+hand-off view equal those of the working build, file for file, so the
+figures of this section hold for the release.

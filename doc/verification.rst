@@ -699,8 +699,8 @@ patch, the 2.0 patch and the grade's result packer patch; the bench files
 are those of 1.1 unchanged.
 
 Sign-off gave the results below in the first whole sign-off of 3.0
-(runs/grade1500_signoff.rst); the release run is recorded in
-runs/release_3_0.rst.
+(runs/grade1500_signoff.rst); the release run (runs/release_3_0.rst)
+repeated them.
 
 =====================  ==========================================================
 Check                  Result

@@ -45,6 +45,8 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.0-trial3        2026-12-23  \-       8      route  \-      +16.2   0.0     +14.5  \-        \-   \-
 3.0-trial4        2026-12-23  d157135  8      place  66,851  +14.4   0.0     \-     \-        \-   10,022.0
 3.0-trial4        2026-12-23  d157135  8      route  \-      +15.5   0.0     +14.3  0         0    \-
+3.0-signoff       2026-12-23  e77b580  8      final  66,129  +15.6   0.0     +13.9  0         0    10,439.5
+3.0-release       2026-12-23  e77b580  8      final  66,129  +15.6   0.0     +13.9  0         0    10,439.5
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -113,4 +115,10 @@ steps (working trees ahead of d157135), trial 4 with the result packer
 change as committed in d157135. Their route rows give the flow's figures
 after the repair stage, with both corners in one session; cells and area
 at routing were not read.
+
+3.0-signoff is the first whole sign-off of 3.0 on the layout of trial 4
+(runs/grade1500_signoff.rst), judged with the settings of e77b580, and
+3.0-release the release run on a clean checkout of e77b580
+(runs/release_3_0.rst), whose final DEF is the same; both give the
+sign-off's counts and slacks.
 

@@ -41,3 +41,28 @@ The trace of the GDS against the database gave the items below.
   note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
   note: asap7 has no LVS deck: the GDS's metal and vias were traced to the
         cells' pins, and no device was extracted
+
+Release 3.0
+===========
+
+The items below are read in the report of 3.0's sign-off in its release
+run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+e77b580 (signoff/epc_engine_grade1500.toml, runs/release_3_0.rst).
+
+::
+
+  gds/wires              0 wires, vias or pins of the database are missing
+                         from the GDS
+  gds/cells              0 cells differ between the GDS and the database
+  deck                   ran 258 rules; markers in
+                         build/signoff/epc_engine_grade1500/drc/violations
+                         .txt
+  gds/wires              0 wires, vias or pins of the database are missing
+                         from the GDS
+  gds/cells              0 cells differ between the GDS and the database
+  wells                  0 n-wells reach no tap (fill every row)
+  devices                0 shapes on device layers are drawn over the
+                         cells
+  ports                  0 of 924 ports lack their label on their pin
+  shorts                 0 shorts
+  opens                  0 of 68851 nets open
