@@ -27,7 +27,10 @@ It took 7,642 s.
 A CI dry run, ``.ci/run`` on another fresh clone (commit 05e8fc9, whose
 later commits up to e77b580 change records, the sign-off settings and
 documents only; CI runs no whole sign-off) with an empty HOME and CPUS
-0-6, passed its 27 steps in 1,654 s, beside 3.0's first whole sign-off.
+0-6, passed its 27 steps in 1,654 s, beside 3.0's first whole sign-off. A
+second one on c6e89dc (documents, records, the power report script and
+its make variable added since) passed its 27 steps in 1,932 s, beside
+the release run.
 
 2 Checksums
 ===========
