@@ -258,8 +258,14 @@ The stream timing at the pins is stated in ns as before, so each budget
 takes a larger share of the shorter cycle (specification, section 19.3).
 The register port stays at 250 MHz. On the testbench's workload 3.0 takes
 fewer core cycles than 2.0; 2.0's RTL run by the same bench at 666 ps
-takes the same 2,273 cycles, so the difference comes from the bench's
-clocks, not from the engine, and its cause was not traced further.
+takes the same 2,273 cycles, so the difference comes from the bench, not
+from the engine. For a given edge list the engine takes the same cycles at
+666 ps and 714 ps, and status reads in mid-run do not change them. The
+testbench draws the list from a random stream that its per-cycle stream
+drivers also draw from, so the list, and with it the workload's cycle
+count, follows the number of ``clk_core`` edges in the testbench's
+start-up, which the ratio of the ``clk_cfg`` period to the ``clk_core``
+period and the seed set (specification, section 12).
 
 =================================  ==============  ==============
 Item                               2.0             3.0

@@ -626,6 +626,23 @@ Tile loading, descriptor intake, the fit and the result stream limited
 neither run. This is the reason for release 2.0 (section 18), which keeps
 98.5% of the ten-lane throughput on the clip at 76.30% of its own peak.
 
+The workload's cycle count holds for one edge list, and the testbench
+draws the list after its start-up resets. In its Verilator build every
+process draws from one random stream, and the stream drivers draw at every
+``clk_core`` edge, so the list follows the number of core edges in the
+start-up: the core edges up to the release of ``rst_cfg_n``, which comes a
+set time in ``clk_cfg`` periods after the seed's ``clk_cfg`` phase, plus
+12. The count therefore depends on the ratio of the ``clk_cfg`` period to
+the ``clk_core`` period and on the seed, and on nothing that the engine
+does in time rather than cycles. With seed 1 on the same RTL the clip takes
+2,273 cycles at 666 ps, 2,286 at 680 ps and 700 ps and 2,312 at 714 ps;
+with the list drawn before the start-up (a probe copy of the bench), 2,354
+at both 666 ps and 714 ps, cycle for cycle the same (runs/, the
+cycle-count probe record). The workload makes no register write, and the
+status reads that land on other core cycles change no cycle. Workload
+figures are compared only at the same periods and seed; the bench itself
+is locked and keeps this behaviour.
+
 13 Floorplan
 ============
 

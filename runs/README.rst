@@ -83,30 +83,32 @@ Timing through the SRAMs rests on the typical-only Liberty view of
 
 The runs that decided something are described in the records below.
 
-========================  =============================================
-Record                    Runs
-========================  =============================================
-``lanes-sizing.rst``      lanes8-place, lanes9-place, lanes10-place
-``lanes10-margin.rst``    lanes10-margin
-``lanes10-repair.rst``    lanes10-route, lanes10-repair, lanes8-repair,
-                          lanes9-repair, lanes10-final
-``signoff_first.rst``     signoff-first
-``sram_power.rst``        power and drop of signoff-first, SRAMs at 3 mW
-``clock_tree.rst``        clock trees of signoff-first, measured
-``signoff_second.rst``    signoff-second
-``margins.rst``           margins-route, against signoff-second
-``release_1_0.rst``       release-signoff, release-bars
-``eco_1_1.rst``           eco-1.1: the change of release 1.1, its
-                          bounds and results
-``lanes-throughput.rst``  workload profiles at 8 and 10 lanes: where
-                          the cycles go
-``lanes8_floorplan.rst``  2.0-place, 2.0-final: outline, grid and
-                          floorplan trial of release 2.0
-``lanes8_signoff.rst``    2.0-signoff: first whole sign-off of 2.0, drop
-                          by region and margins
-``release_1_1.rst``       the release runs of 1.1
-``release_2_0.rst``       the release runs of 2.0
-========================  =============================================
+============================  =============================================
+Record                        Runs
+============================  =============================================
+``lanes-sizing.rst``          lanes8-place, lanes9-place, lanes10-place
+``lanes10-margin.rst``        lanes10-margin
+``lanes10-repair.rst``        lanes10-route, lanes10-repair, lanes8-repair,
+                              lanes9-repair, lanes10-final
+``signoff_first.rst``         signoff-first
+``sram_power.rst``            power and drop of signoff-first, SRAMs at 3 mW
+``clock_tree.rst``            clock trees of signoff-first, measured
+``signoff_second.rst``        signoff-second
+``margins.rst``               margins-route, against signoff-second
+``release_1_0.rst``           release-signoff, release-bars
+``eco_1_1.rst``               eco-1.1: the change of release 1.1, its
+                              bounds and results
+``lanes-throughput.rst``      workload profiles at 8 and 10 lanes: where
+                              the cycles go
+``lanes8_floorplan.rst``      2.0-place, 2.0-final: outline, grid and
+                              floorplan trial of release 2.0
+``lanes8_signoff.rst``        2.0-signoff: first whole sign-off of 2.0, drop
+                              by region and margins
+``release_1_1.rst``           the release runs of 1.1
+``release_2_0.rst``           the release runs of 2.0
+``cycle_count_probe.rst``     the workload's cycles at four ``clk_core``
+                              periods: what the count depends on
+============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
 fixed outline at 666 ps: trial 1 on 2.0's RTL with 2.0's synthesis,
