@@ -29,6 +29,11 @@ set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# A release may let more registers share one gate, behind which layout then
+# builds a tree (low_power/low_power.mk); unset, gatesyn decides by cost.
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -max_bits $::env(CLOCK_GATE_MAX_BITS)
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
