@@ -70,6 +70,18 @@ foreach line [lsort -real -index 0 $lines] {
 }
 close $report
 
+# The stream ports: worst setup slack into each output group, and from the
+# result stream's ready, whose path into the result head binds.
+set report [open $::reports/${stage}_groups.txt a]
+foreach group {res_tdata* res_tlast res_tvalid pix_tready edge_tready pt_out*} {
+  set path [lindex [find_timing_paths -path_delay max -to [get_ports $group] -group_path_count 1] 0]
+  puts $report [format "%8.1f  output %s" [get_property $path slack] $group]
+}
+set path [lindex [find_timing_paths -path_delay max -from [get_ports res_tready] -group_path_count 1] 0]
+puts $report [format "%8.1f  from res_tready to %s" [get_property $path slack] \
+                [group_of [get_property $path endpoint]]]
+close $report
+
 # The worst path of each of the first PATH_DETAIL groups, with its clocks.
 set detail [expr {[info exists ::env(PATH_DETAIL)] ? $::env(PATH_DETAIL) : 0}]
 if {$detail > 0} {
