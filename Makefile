@@ -7,10 +7,13 @@ DESIGN_TOP := epc_engine
 # ECO=1 builds release 1.1, the change on the routed database of 1.0, in a
 # folder of its own (eco/eco.mk); LANES8=1 builds release 2.0, the
 # eight-lane engine in its own outline (lanes8/lanes8.mk); GRADE1500=1 builds
-# release 3.0, the eight-lane engine at 1.5 GHz (grade1500/grade1500.mk).
+# release 3.0, the eight-lane engine at 1.5 GHz (grade1500/grade1500.mk);
+# LOW_POWER=1 builds release 3.1, 3.0 with its power recovered
+# (low_power/low_power.mk).
 ECO ?=
 LANES8 ?=
 GRADE1500 ?=
+LOW_POWER ?=
 ifeq ($(ECO),1)
 BUILD      := build/epc_engine_eco
 DESIGN_JSON := eco/design.json
@@ -20,6 +23,9 @@ DESIGN_JSON := lanes8/design.json
 else ifeq ($(GRADE1500),1)
 BUILD      := build/epc_engine_grade1500
 DESIGN_JSON := grade1500/design.json
+else ifeq ($(LOW_POWER),1)
+BUILD      := build/epc_engine_low_power
+DESIGN_JSON := low_power/design.json
 else
 BUILD      := build/epc_engine
 endif
@@ -58,8 +64,9 @@ DESIGN_JSON ?= design.json
 DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
 RTL_INCLUDE := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
-# Release 3.0 has its own functional constraints, with clk_core at 666 ps.
-FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
+# Releases 3.0 and 3.1 have their own functional constraints, with clk_core
+# at 666 ps.
+FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500) $(LOW_POWER)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
 SHIFT_SDC   := constraints/epc_engine_shift.sdc
 PORTS_SDC   := constraints/epc_engine_ports.sdc
 export RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC
@@ -235,3 +242,4 @@ include flow/views.mk
 include eco/eco.mk
 include lanes8/lanes8.mk
 include grade1500/grade1500.mk
+include low_power/low_power.mk

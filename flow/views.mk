@@ -9,8 +9,8 @@
 PYTHON_EXE  ?= python3
 
 # Sign-off configuration of the build: 1.0, 1.1 with ECO=1, 2.0 with
-# LANES8=1, or 3.0 with GRADE1500=1.
-SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(DESIGN_TOP))))
+# LANES8=1, 3.0 with GRADE1500=1, or 3.1 with LOW_POWER=1.
+SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(if $(filter 1,$(LOW_POWER)),$(DESIGN_TOP)_low_power,$(DESIGN_TOP)))))
 export SIGNOFF_NAME
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 OWN_LOGS       := build/signoff/$(SIGNOFF_NAME)_own
@@ -183,9 +183,14 @@ signoff: signoff-build
 	@$(MAKE) --no-print-directory LANES8=1 signoff-build
 	@echo "=== release 3.0, the eight-lane engine at 1.5 GHz"
 	@$(MAKE) --no-print-directory GRADE1500=1 signoff-build
+	@echo "=== release 3.1, the 1.5 GHz engine with its power recovered"
+	@$(MAKE) --no-print-directory LOW_POWER=1 signoff-build
+	@echo "=== the CI steps that only make signoff runs"
+	@CI_SET=signoff scripts/ci.sh
 
 # One build's sign-off: 1.0 by default, 1.1 with ECO=1, 2.0 with LANES8=1, 3.0
-# with GRADE1500=1. The logs of the own checks go to build/signoff/NAME_own.
+# with GRADE1500=1, 3.1 with LOW_POWER=1. The logs of the own checks go to
+# build/signoff/NAME_own.
 signoff-build: $(BUILD)/6_final.gds views
 	@mkdir -p $(OWN_LOGS)
 	@status=0; \

@@ -82,12 +82,21 @@ puts $report [format "%8.1f  from res_tready to %s" [get_property $path slack] \
                 [group_of [get_property $path endpoint]]]
 close $report
 
-# The worst path of each of the first PATH_DETAIL groups, with its clocks.
+# The worst path of each of the first PATH_DETAIL groups, with its clocks;
+# with PATH_MATCH, of the first PATH_DETAIL groups whose start or end
+# matches that pattern.
 set detail [expr {[info exists ::env(PATH_DETAIL)] ? $::env(PATH_DETAIL) : 0}]
+set match [expr {[info exists ::env(PATH_MATCH)] ? $::env(PATH_MATCH) : "*"}]
 if {$detail > 0} {
   set paths_file $::reports/${stage}_group_paths.txt
   close [open $paths_file w]
-  foreach line [lrange [lsort -real -index 0 $lines] 0 [expr {$detail - 1}]] {
+  set chosen {}
+  foreach line [lsort -real -index 0 $lines] {
+    if {[string match $match [lindex $line 2]] || [string match $match [lindex $line 3]]} {
+      lappend chosen $line
+    }
+  }
+  foreach line [lrange $chosen 0 [expr {$detail - 1}]] {
     set pin [dict get $worst_pin [lrange $line 2 3]]
     set object [expr {[llength [get_pins -quiet $pin]] ? [get_pins $pin] : [get_ports $pin]}]
     report_checks -path_delay max -to $object -format full_clock_expanded \
