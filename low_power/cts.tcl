@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Read in place of flow/cts.tcl by low_power/stage.tcl. It differs from it in
-# the tree's cells and sink groups (::cts_power, low_power/config.tcl) and in
-# the result head's clock, which is taken later on purpose after the tree.
+# the settings of the tree's cells and sink groups and in an optional step
+# that takes cells back down for power (::cts_power, low_power/config.tcl).
 
 set ::flow_corners {slow fast}
 source flow/setup.tcl
@@ -25,14 +25,6 @@ clock_tree_synthesis -root_buf $::cts_power(root) -buf_list $::cts_power(buffers
   {*}$cluster_option -max_skew 30
 set_propagated_clock [all_clocks]
 
-# The result head's registers take their clock a buffer later than the tree
-# gives it, since the result stream's ready leaves their data less time than
-# their output leaves res_tdata (specification, section 20).
-if {$::cts_power(head_delay) ne ""} {
-  set head_clock [get_nets -of_objects [get_pins u_result_packer.u_head_gate.u_icg/GCLK]]
-  insert_buffer -net $head_clock -buffer_cell $::cts_power(head_delay) \
-    -buffer_name head_clock_delay -net_name head_clock_delayed
-}
 
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
@@ -46,6 +38,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+# Cells that placement and this repair made larger or faster than their
+# slack needs are taken back down, keeping the margin given, before hold is
+# repaired (empty: not done).
+if {$::cts_power(recover_margin) ne ""} {
+  repair_timing -recover_power 100 -setup_margin $::cts_power(recover_margin)
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@
 LOW_POWER_BUILD   := build/epc_engine_low_power
 LOW_POWER_SRC     := $(LOW_POWER_BUILD)/src
 LOW_POWER_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard low_power/rtl/*.patch))
-LOW_POWER_GATE_BITS ?= 64
+LOW_POWER_GATE_BITS ?= 128
 
 .PHONY: low-power-sources low-power
 
