@@ -30,8 +30,8 @@ LOW_POWER_CUT := --cut 'u_read_crossbar.rdata_q*=512' \
 .PHONY: low-power-against-3.0
 low-power-against-3.0: export EQCHECK_LOW_POWER = $(EQCHECK_LOW_POWER_JOB)
 low-power-against-3.0:
-	$(MAKE) --no-print-directory GRADE1500=1 synth
-	$(MAKE) --no-print-directory LOW_POWER=1 synth
+	$(MAKE) --no-print-directory LOW_POWER= GRADE1500=1 synth
+	$(MAKE) --no-print-directory GRADE1500= LOW_POWER=1 synth
 	@set -e; folder=$$(realpath $(LOW_POWER_BUILD))/against_3_0; rm -rf $$folder; mkdir -p $$folder/in; \
 	python3 low_power/cut_registers.py --old $(GRADE_BUILD)/1_synth.v --new $(LOW_POWER_BUILD)/1_synth.v \
 	  $(LOW_POWER_CUT) --cut-old $$folder/in/grade1500.v --cut-new $$folder/in/low_power.v; \
