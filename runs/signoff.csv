@@ -59,3 +59,18 @@ epc_engine_lanes8,setup_slack_ns,0.022619
 epc_engine_lanes8,synth_cells,51946
 epc_engine_lanes8,timed_endpoints,57065
 epc_engine_lanes8,wire_length_um,717843
+epc_engine_low_power,bench_cycles,2273
+epc_engine_low_power,bench_sustained_pct,77.61
+epc_engine_low_power,cell_area_um2,10413.1
+epc_engine_low_power,core_area_um2,37294.5
+epc_engine_low_power,die_area_um2,38323.2
+epc_engine_low_power,excepted_endpoints,4486
+epc_engine_low_power,exceptions,18
+epc_engine_low_power,hold_slack_ns,0.012455
+epc_engine_low_power,max_delays_ns,14.666
+epc_engine_low_power,period_ns,0.666
+epc_engine_low_power,power_mw,72.6191
+epc_engine_low_power,setup_slack_ns,0.017615
+epc_engine_low_power,synth_cells,52878
+epc_engine_low_power,timed_endpoints,56005
+epc_engine_low_power,wire_length_um,733421
