@@ -47,6 +47,9 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.0-trial4        2026-12-23  d157135  8      route  \-      +15.5   0.0     +14.3  0         0    \-
 3.0-signoff       2026-12-23  e77b580  8      final  66,129  +15.6   0.0     +13.9  0         0    10,439.5
 3.0-release       2026-12-23  e77b580  8      final  66,129  +15.6   0.0     +13.9  0         0    10,439.5
+3.1-t2            2026-12-24  \-       8      final  \-      +15.3   0.0     +13.6  \-        \-   \-
+3.1-t9            2026-12-24  b7a216d  8      final  \-      +17.4   0.0     +12.9  \-        \-   \-
+3.1-signoff       2026-12-24  b7a216d  8      final  67,194  +17.6   0.0     +12.5  0         0    10,413.1
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -108,6 +111,14 @@ Record                        Runs
 ``release_2_0.rst``           the release runs of 2.0
 ``cycle_count_probe.rst``     the workload's cycles at four ``clk_core``
                               periods: what the count depends on
+``power_analysis_3_0.rst``    3.0's workload power by class, unit and
+                              clock, and each 3.1 lever's expected saving
+``low_power_trials.rst``      3.1-t2, 3.1-t9 and the other routed trials
+                              of 3.1's power levers (t1 to t11)
+``low_power_signoff.rst``     3.1-signoff: first whole sign-off of 3.1 and
+                              its record run
+``ci_timing.rst``             CI's steps timed on two dry runs, and the
+                              step list with 3.1
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
@@ -124,3 +135,9 @@ at routing were not read.
 (runs/release_3_0.rst), whose final DEF is the same; both give the
 sign-off's counts and slacks.
 
+The 3.1 rows are release 3.1's flow in 3.0's outline
+(runs/low_power_trials.rst): t2 with the planned clock enables, t9 with
+the enables widened and up to 128 registers behind one gate, as committed
+in b7a216d; their slacks are the flow's after the repair stage, and the
+other trials are in the record. 3.1-signoff is the whole sign-off of t9's
+layout on the working build (runs/low_power_signoff.rst).
