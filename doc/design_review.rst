@@ -592,3 +592,91 @@ of section 2 are not these.
      - At 1.5 GHz about 2.3% expected; judged by region on the grade's
        layout.
      - ir check of the grade, by region (specification, section 19.6)
+
+4 Power recovery (release 3.1)
+==============================
+
+The plan of release 3.1 (architecture, section 15) was reviewed before
+any work on it; its first target of 72.0 mW was lowered on the review to
+73.0 mW. Its findings carry the letter P. The IDs of sections 1 to 3 are
+not these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - P1
+     - With an enable, the crossbar's 512 read-data flops have another
+       next state than 3.0's after an unread bank or a half swap, so a
+       register-by-register proof against 3.0 fails on 512 points and the
+       new enable flops find no partner.
+     - serious
+     - The proof cuts the read-data flops in both netlists and pairs the
+       rest; an RTL assertion checks that each lane pixel load takes a
+       word read for it.
+     - ``make low-power-against-3.0`` (512 cut in both, 9 new cut from
+       3.1; EQUIVALENT; exit 2 on a wrong shadow enable) and
+       ``check-assertions`` (12 runs pass; all 12 fail on a crossbar that
+       skips a load); the lever was kept: the enables of t2 saved 2.03 mW
+       with it (runs/low_power_trials.rst)
+   * - P2
+     - A shadow gate opened on a transfer loads the tight table in
+       mid-list or keeps the loose one on list 1, changing 188 next states.
+     - serious
+     - Gates opened by the 3.0 load conditions or the reset:
+       ``tile_start`` for the shadow, ``take_update`` for the staging.
+     - the bench's ``table_change`` run (passes) and the proof against
+       3.0 (shadow and staging paired and equal)
+   * - P3
+     - The plan's figures reach about 2.1 mW from the enables; 72.0 mW
+       needed a quarter to a third of the clock network more.
+     - serious
+     - Limit 73.0 mW; each lever measured on a routed trial.
+     - the trial record (eleven routed trials, power by class each) and
+       the sign-off's power: 72.62 mW
+   * - P4
+     - ``res_tready`` into the head had 0.6 ps over the margin; a head
+       branch 1 ps early, a new gate or the repair could break it; removing
+       hold buffers on 0 ps inputs eats the hold cushion.
+     - serious
+     - ``res_tdata`` slack read first, head flops clocked later if it has
+       room; no repair on port paths; corners timed alone.
+     - ``res_tdata`` read first (+72.5 ps in trial t2); behind its own
+       gate the head reads +17.6 ps at SS in the sign-off, so no further
+       delay was built; no hold buffer was removed (the recovery step,
+       tried in t10 and t11, sized cells only and was not kept); hold
+       +12.5 ps at FF by the sign-off, which times each corner alone
+   * - P5
+     - 3.1 named only 3.0's functional SDC; 3.0 closed only with its
+       synthesis-only constraints.
+     - serious
+     - 3.0's synthesis-only SDC named in 3.1's make include.
+     - low_power/low_power.mk (``SYNTH_EXTRA_SDC``); 3.1's synthesis log
+       and trials
+   * - P6
+     - The frozen check has no bump or grid item.
+     - minor
+     - Bump map from 3.0's bumps file and grid script; supply pins by
+       comparing the LEF abstracts' PIN sections.
+     - the sign-off's frozen check (ports, pins, pin order, outline),
+       the floorplan check's bump-map item and ``check-lef-pins`` (924
+       pins, 2 supply, equal; fails on a moved pin and a removed strap)
+   * - P7
+     - A head gate loading "only when it changes" puts ``res_tready`` on
+       the enable, with less time than the data input.
+     - minor
+     - Enable from a new record, a non-empty queue or the reset.
+     - the RTL patch (``head_enable``); the proof against 3.0 pairs the
+       head equal
+   * - P8
+     - CI took 1,932 s before 3.1 adds its steps.
+     - minor
+     - 3.1's steps timed on a dry run; steps moved to ``make signoff``
+       where needed, listed in the README.
+     - the CI timing record: 2,152 s for 3.0's list, 1,618 s for the new
+       list with 3.1 in; ``make signoff`` runs the moved steps

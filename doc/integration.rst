@@ -879,3 +879,106 @@ fresh clone of e77b580 (runs/release_3_0.rst), gave SIGNOFF PASS for 3.0
 with every own check passing. Its final DEF (55105f08...) and every
 hand-off view equal those of the working build, file for file, so the
 figures of this section hold for the release.
+
+12 Release 3.1
+==============
+
+Release 3.1 is release 3.0 with its power recovered (specification,
+section 20). Its ports, function, records, ID register (0x45504302),
+pipeline, latency, port budgets and resets are those of 3.0, and its
+outline, pins, pin order, bump map and grid are 3.0's, so a chip that
+carries 3.0 takes 3.1's views in their place with no other change. Its
+hand-off views are built in build/epc_engine_low_power and carry the top
+and LEF macro ``epc_engine``. The figures below were read on the working
+build of 3.1 (final DEF 99bb8c33...), in its first whole sign-off
+(runs/low_power_signoff.rst).
+
+12.1 What stays and what is its own
+-----------------------------------
+
+- LEF abstract: the PIN sections, signal and supply, equal 3.0's in pins,
+  order, direction, use and shapes, and the macro size is the same
+  (``make LOW_POWER=1 check-lef-pins``; the sign-off's frozen check holds
+  ports, pins, pin order and outline against 3.0's final DEF). The
+  obstructions inside the die are 3.1's own.
+- Bumps and grid: 3.0's bumps file and grid script; the static drop is
+  2.28% VDD (16.0 mV) and 2.14% VSS, worst in the south inset as in 3.0
+  (2.23%); every other region reads 1.37% or less.
+- Liberty models, SPEF, netlist and SDC: 3.1's own, written as 3.0's, each
+  corner in a session of its own. Read back against the netlist and SPEF
+  over 1,804 port checks, model minus netlist is -1.06 to +0.14 ps at SS
+  and -0.50 to +0.25 ps at FF, within 1 ps optimistic and 2 ps
+  pessimistic.
+- Scan: 12,964 flops on 32 chains, the ``clk_core`` chains of 414 to 417
+  flops (12,444 flops, nine more than 3.0's) and the ``clk_cfg`` chains of
+  259 and 261. The chains differ from 3.0's, so a pattern set belongs to
+  one release.
+
+12.2 Clocks
+-----------
+
+Mean arrival at the port registers (the reference of every port budget),
+in ps, with the register skew on port paths:
+
+=========  ======  ========  ========  ==========  ==========
+Clock      Corner  3.0       3.1       3.1 skew    limit
+                   mean, ps  mean, ps  ps          ps
+=========  ======  ========  ========  ==========  ==========
+clk_core   SS      245.8     249.1     13.5        33.3
+clk_core   TT      184.1     187.0     9.0         33.3
+clk_core   FF      150.1     152.7     6.4         33.3
+clk_cfg    SS      101.2     136.6     8.1         200
+clk_cfg    TT      72.8      101.5     8.0         200
+clk_cfg    FF      57.4      82.3      7.4         200
+=========  ======  ========  ========  ==========  ==========
+
+``clk_core`` arrives 3.3 ps later at SS than in 3.0. ``clk_cfg`` arrives
+35 ps later at SS: the tree builder gave its 524 sinks a tree four
+levels deep with 32 buffers, against two levels and 19 buffers in 3.0,
+with its registers behind fewer, larger gates. At 4 ns the register port's budgets
+(1.6 ns each way) leave that far behind; a top that balances ``clk_cfg``
+to 3.0's arrival should take 3.1's figure.
+
+12.3 Port budgets
+-----------------
+
+Worst slacks against the budgets of section 5, in ps, read in the first
+whole sign-off's path lists (functional mode), with 3.0's beside:
+
+=======================  ==========  ==========  ==========  ==========
+Ports                    Setup SS    Hold SS     Setup FF    Hold FF
+                         3.1 (3.0)   3.1 (3.0)   3.1 (3.0)   3.1 (3.0)
+=======================  ==========  ==========  ==========  ==========
+pix_*, edge_* inputs     24.6        58.3        174.9       24.4
+                         (49.0)      (44.1)      (186.3)     (24.7)
+pix_tready, edge_tready  133.3       171.3       223.1       78.6
+                         (113.2)     (165.7)     (230.0)     (79.0)
+res_tready               17.6        45.4        127.0       21.3
+                         (15.6)      (50.6)      (120.0)     (26.2)
+res_* outputs            64.2        86.6        165.3       42.3
+                         (66.8)      (93.8)      (166.5)     (46.3)
+pt_in                    62.7        70.5        199.4       20.2
+                         (69.1)      (76.6)      (202.8)     (26.2)
+pt_out                   166.4       86.2        243.2       40.9
+                         (140.8)     (98.5)      (235.7)     (41.5)
+=======================  ==========  ==========  ==========  ==========
+
+Every port keeps the block's margins; the west stream inputs lost 24 ps
+of setup against 3.0 and keep 24.6 ps.
+
+12.4 Power
+----------
+
+======  ===========  ===========
+Corner  3.1, mW      3.0, mW
+======  ===========  ===========
+SS      69.2         71.9
+TT      72.6         76.1
+FF      81.1         85.6
+======  ===========  ===========
+
+TT is the sign-off's figure; SS and FF were computed by ``make LOW_POWER=1
+report-power`` with the sign-off's activity (73.2 mW at TT by that
+script). Each SRAM is charged 1.69 mW on top of its typical-only Liberty
+view in every figure, and glitches are left out. The workload takes 3,010
+ns, so it costs 218.6 nJ (3.0: 229.1 nJ), 48.4 pJ a cycle.

@@ -277,3 +277,12 @@ Samples a second                   8.54 G          9.31 G
 Throughput, of its own peak        76.30%          77.61%
 Profile latency                    21 cycles       21 cycles
 =================================  ==============  ==============
+
+Release 3.1 is release 3.0 with its power recovered (specification,
+section 20). Nothing at the ports changes: ports, protocol, registers,
+records, the ID register (0x45504302), the stream timing, the workload's
+2,273 cycles and the latency of 21 cycles are those of 3.0, and its
+synthesized netlist is proved equal to 3.0's register by register but for
+the crossbar's read-data registers, which no port reads directly and which
+now keep their value where 3.0 reloaded an unread macro output. The status
+counts (records, tiles, stalls) read as in 3.0.

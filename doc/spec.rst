@@ -985,9 +985,8 @@ against the limit of 26, and the lane output FIFO stays at nine entries
 The workload run takes 2,273 cycles at 666 ps, 77.61% of peak or 6.21
 samples a cycle (9.31 Gsample/s), against 2,312 cycles, 76.30% and 6.10 at
 714 ps. 2.0's own RTL, run by the same bench at 666 ps, also takes 2,273
-cycles, so the difference comes from the bench's clocks (the register port
-stays at 250 MHz), not from the grade's change; its cause inside the run
-was not traced further.
+cycles, so the difference comes from the bench, not from the grade's
+change: the bench draws another edge list at 666 ps (section 12).
 
 The workload profile (scripts/lanes_profile.sh 8 with the grade's design
 description) shows the site credits as they were at 2.0: a site holds its
@@ -1017,3 +1016,142 @@ east strip, against 3% per rail.
 Scan is built as for 2.0: 12,955 flops on 32 chains, the ``clk_core``
 chains of 414 to 416 flops (12,435 flops) and the ``clk_cfg`` chains 30
 and 31 of 259 and 261. The grade adds no flop.
+
+20 Release 3.1: the 1.5 GHz engine with its power recovered
+===========================================================
+
+20.1 What changes
+-----------------
+
+Release 3.1 is release 3.0 with its workload power at TT brought from
+76.1 mW to at most 73.0 mW. Function at the ports, registers, records, the
+ID (0x45504302), eight lanes, ``clk_core`` at 666 ps, every target of 3.0,
+the workload's 2,273 cycles and the latency of 21 cycles stay; the
+outline, pins, pin order, bump map and grid are 3.0's, so a chip exchanges
+3.0's views for 3.1's with no other change (integration notes, section
+12). The top module and the LEF macro stay ``epc_engine``.
+
+Its sources are a copy of 3.0's (the frozen RTL and bench with the 1.1,
+2.0 and 3.0 patches) with the release's own patch over them
+(low_power/rtl/), in 3.1's build folder; 3.0's copy is left alone. It
+takes 3.0's functional and synthesis-only constraints and has its own
+design description at 0.666 ns. Synthesis puts up to 128 registers that
+share an enable behind one clock gate, where 3.0 let it choose (8 to 15).
+Each layout stage runs 1.0's script through low_power/stage.tcl, which
+reads the settings of 2.0, 3.0 and 3.1 after 1.0's and swaps exactly two
+scripts: flow/pdn.tcl is read as lanes8/pdn.tcl (2.0's and 3.0's grid),
+flow/cts.tcl as low_power/cts.tcl, whose tree settings are 3.0's and which
+holds a power recovery step after the tree that 3.1 leaves off (section
+20.4). make proves the synthesized netlist of 3.1 equal to 3.0's
+(``make low-power-against-3.0``, section 20.3).
+
+20.2 Clock enables
+------------------
+
+3.0 clocked 2,163 ``clk_core`` flops every cycle. 3.1 gives these a clock
+gate, each opened in every cycle in which 3.0's register can take a new
+value and in the reset, so that the register's next state is 3.0's in every
+cycle; the reset value enters through the data. Synthesis gates no register
+with a synchronous reset, so these gates are instances of the kit's clock
+gate (``epc_clock_gate``, its test enable on ``scan_en`` as every gate's).
+
+====================================  =====  ===============================
+Registers                             Flops  Gate opens on
+====================================  =====  ===============================
+Register bridge staging copy          188    ``take_update`` or the reset
+Register bridge shadow copy           188    ``tile_start`` or the reset
+Result head (data and last)           65     a new record, a non-empty queue
+                                             or the reset
+Status counts (records, tiles,        96     its event (a record leaving, a
+stalls)                                      tile done, a stall) or the reset
+Lane output FIFO pointers and count   176    an item entering or popped, or
+(8 lanes)                                    the reset
+====================================  =====  ===============================
+
+Each keeps the function because 3.0's register holds its value in every
+cycle in which its gate stays shut: the staging copy loads only on
+``take_update``, the shadow only on ``tile_start`` (so the locked
+``table_change`` run, which needs the loose table on list 0 and the tight
+one from list 1, is unchanged), the counts only on their events, the FIFO
+pointers only on a write or a pop. The result head's next value in 3.0 is
+its own when neither a record arrives nor the queue holds one, whatever
+``res_tready`` does, so ``res_tready`` stays out of the enable and only
+selects between the two next values as in 3.0 (section 19.4). The lanes'
+in-flight counts and room flags stay on the tree, since their enable would
+carry the grant.
+
+The crossbar's 512 read-data registers load only in the cycle after their
+bank was read (the arbiter's registered read enable, delayed a cycle) or
+once after the halves swap. A lane takes a word two cycles after its read
+(section 10.1), so its word is always the one loaded after that read; a
+cycle with no read leaves the macro output still, and 3.0 reloaded the same
+value. Where the macro output is unknown (an unread macro, a free half),
+3.0's next state differs and 3.1's is its old one, so the proof against 3.0
+cuts these registers (section 20.3). An assertion in the crossbar checks in
+every run that each pixel a lane takes comes from a word loaded in the
+cycle before after a read of its bank, a bank that the lane's grant three
+cycles before covered; the bench in the four-state simulator runs it (the
+Verilator build of the sign-off's bench does not run assertions).
+
+The pass-through's 576 flops stay clocked every cycle (its two stages have
+no valid), with the register port's ``clk_cfg`` registers, the lanes'
+pipeline valid flags and the other small controls: 1,471 flops in all
+(947 on ``clk_core`` by the power split's count of flops not behind a
+gate, 524 on ``clk_cfg``).
+
+20.3 Proof against 3.0
+----------------------
+
+``make low-power-against-3.0`` synthesizes 3.0 and 3.1, replaces the 512
+read-data registers in both netlists and the nine registers new in 3.1
+(the delayed read enables and the half flag) in 3.1's by inputs of their
+own (low_power/cut_registers.py, which fails unless the counts match), and
+proves the rest equal register by register with clock gates taken as
+enables and ``scan_en`` held at 0. It fails (no answer, exit 2) on a patch
+that leaves the reset out of the shadow copy's enable.
+
+20.4 Power
+----------
+
+The sign-off's power rests on a zero-delay activity run of the workload
+(glitch power left out) and on the SRAMs' typical view with 1.69 mW charged
+to each; 3.1 and 3.0 are compared on that basis alone. By class, from
+``scripts/report_power_split.py`` on each release's whole sign-off (mW at
+TT):
+
+=========================  ======  ======
+Class                      3.0     3.1
+=========================  ======  ======
+SRAM, Liberty              14.47   14.47
+SRAM, charge (18 x 1.69)   30.42   30.42
+Flip-flops                 11.06   9.65
+Clock buffers and nets     5.52    4.84
+Clock gates                2.38    1.34
+Combinational              11.15   10.59
+Hold buffers               1.09    1.31
+Total                      76.10   72.62
+=========================  ======  ======
+
+The routed trials (runs/, the trial record of 3.1) measured each lever: the
+planned enables -2.03 mW, the counts and FIFO pointers -0.04 mW, gates
+shared up to 128 registers -1.45 mW with them (313 gates against 861; the
+tree builds a tree of its own below each larger gate, 728 cells against
+251, which switch only when their gate opens), smaller tree cells -0.09
+mW (not kept) and a power recovery step after the tree -0.07 mW at the cost
+of its setup margin (not kept). No combinational cloud was found switching
+for an unused result, so no data is held.
+
+20.5 Timing, cycles and views
+-----------------------------
+
+The pipeline, the grant loop and the cycle behaviour are 3.0's: 2,273
+workload cycles and a latency of 21 cycles. On 3.1's routed layout the
+result head, behind its own gate, takes its clock later than 3.0's did, and
+``res_tready`` into the head reads +17.6 ps at SS in the sign-off (3.0:
++15.6 ps), still the block's worst setup path, with the result outputs at
++64.2 ps (the flow's report: +23.7 and +54.8 ps). A further clock delay of
+the head was not built; the margin is met without it. The grant loop's worst path ends at a lane's clock
+gate enable at +20.0 ps and has no stage over 82 ps; 3.0's long-wire OR2 is
+gone. Outline, pins and pin order are checked by the sign-off's frozen
+check against 3.0's final DEF, and the LEF abstract's PIN sections, signal
+and supply, by an own check against 3.0's (``check-lef-pins``).

@@ -736,5 +736,65 @@ free; they are kept because the next value is written out for both
 values of the stream ready, as the change intends.
 
 The bench at 666 ps takes 2,273 cycles on the workload, and 2.0's RTL run
-by it at 666 ps takes the same 2,273, against 2,312 at 714 ps: the
-change comes from the bench's clocks, and its cause was not traced.
+by it at 666 ps takes the same 2,273, against 2,312 at 714 ps: the bench
+draws another edge list at the other period (specification, section 12;
+runs/cycle_count_probe.rst).
+
+16 Release 3.1
+==============
+
+Release 3.1 is judged by the same locked bench and run list as 3.0
+(section 15), from its own design description, ``low_power/design.json``,
+which names the bench files of the 3.1 source copy and gives ``clk_core``
+0.666 ns. The copy is 3.0's sources with low_power/rtl/clock_enables.patch
+over them; the bench files are those of 1.1 unchanged.
+
+Sign-off gave the results below in the first whole sign-off of 3.1
+(runs/low_power_signoff.rst).
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Bench                  16 of 16 items: the 12 runs with ``BENCH PASS``, the top
+                       instance, both clock periods and the core reset
+Workload               2,273 cycles, ``sustained_pct`` 77.61, as 3.0
+Coverage               lines 898 of 902 (99.56%), branches 470 of 478 (98.33%),
+                       at least 90% each
+Mutants, all modules   26 of 30 caught (86.7%, at least 85%), one more proved
+                       equivalent, one set aside by the command's rule
+Mutants, control       19 of 20 caught (95%, at least 70%)
+Gate-level bench       24 of 24 items, synthesized and final netlists
+RTL proof              12,900 of 12,988 registers' next states proved; 88 of
+                       40,667 compare points rest on 20,000 random cycles
+=====================  ==========================================================
+
+The project's own checks passed on the 3.1 sources and netlist: the
+latency bench measured 21 cycles (limit 26), the four-state check saw none
+of its samples unknown, and the scan shift compared 3,584 bits through the
+32 chains (12,964 flops). Two checks are new with 3.1:
+
+- ``check-assertions`` runs all twelve bench runs in the four-state
+  simulator, which fails a run on any failed assertion of the RTL; the
+  sign-off's bench, built in Verilator, does not run the RTL's assertions.
+  Among them is the crossbar's (specification, section 20.2). On a copy
+  whose crossbar skips bank 0's load unless the halves last stood at 1,
+  all twelve runs failed on that assertion.
+- ``check-lef-pins`` compares 3.1's LEF PIN sections with 3.0's; it
+  failed on a copy with one ``res_tdata`` pin moved by 80 nm and on one
+  with a VDD strap removed.
+
+The synthesized netlist of 3.1 is proved equal to 3.0's (``make
+low-power-against-3.0``, specification section 20.3), and the same proof
+gave no answer (exit 2, the shadow copy's data differing) on a copy whose
+shadow gate was opened by ``tile_start`` alone.
+
+The survivors are 3.0's four (mutants 1, 20, 29 and 106, the last
+numbered 105 at 3.0) and one new: the crossbar's half flag stuck at 0,
+which makes the read data also reload in every cycle in which the second
+half is active. No lane reads a word that it did not request, so the
+ports cannot show it, and the crossbar's assertion, which checks the loads
+after a read, does not either; the bench is locked, so no test was added.
+Coverage misses 3.0's lines and branches, and one new branch: the hold
+branch of the lanes' output FIFO count (``epc_sample_lane.sv`` line 502 of
+the 3.1 copy), whose clock now ticks only when an item enters or is
+popped, or in the reset, the condition that the branch tests.
