@@ -20,6 +20,8 @@ bounds:
   each of those steps passed (their logs: lock 2 of 3 items, design,
   bench, coverage and mutants passed).
 - 8f46b84 (the new list, 27 steps): 27 passed, 0 failed, 1,618 s.
+- 5b7615f (the same list, after the sub-make switches and the documents
+  of 3.1), beside the release run of 3.1: 27 passed, 0 failed, 1,520 s.
 
 3.1 adds eight steps (463 s on the second run). To keep CI near 30
 minutes, eight steps of the frozen releases moved to ``make signoff``,
