@@ -50,6 +50,7 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.1-t2            2026-12-24  \-       8      final  \-      +15.3   0.0     +13.6  \-        \-   \-
 3.1-t9            2026-12-24  b7a216d  8      final  \-      +17.4   0.0     +12.9  \-        \-   \-
 3.1-signoff       2026-12-24  b7a216d  8      final  67,194  +17.6   0.0     +12.5  0         0    10,413.1
+3.1-release       2026-12-24  2a276aa  8      final  67,194  +17.6   0.0     +12.5  0         0    10,413.1
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -117,8 +118,10 @@ Record                        Runs
                               of 3.1's power levers (t1 to t11)
 ``low_power_signoff.rst``     3.1-signoff: first whole sign-off of 3.1 and
                               its record run
-``ci_timing.rst``             CI's steps timed on two dry runs, and the
+``ci_timing.rst``             CI's steps timed on three dry runs, and the
                               step list with 3.1
+``release_3_0.rst``           the release run of 3.0
+``release_3_1.rst``           3.1-release: the release run of 3.1
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
@@ -140,4 +143,6 @@ The 3.1 rows are release 3.1's flow in 3.0's outline
 the enables widened and up to 128 registers behind one gate, as committed
 in b7a216d; their slacks are the flow's after the repair stage, and the
 other trials are in the record. 3.1-signoff is the whole sign-off of t9's
-layout on the working build (runs/low_power_signoff.rst).
+layout on the working build (runs/low_power_signoff.rst), and 3.1-release
+the release run on a clean checkout of 2a276aa (runs/release_3_1.rst),
+whose final DEF is the same.

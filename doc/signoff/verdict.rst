@@ -6,14 +6,14 @@
 Sign-off verdict
 =======================
 
-These lines close the release run of 3.0, ``make signoff
+These lines close the release run of 3.1, ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` on a fresh clone of commit
-e77b580 (runs/release_3_0.rst). It rebuilt releases 1.0, 1.1, 2.0 and 3.0
-from a clean checkout and ran each one's whole sign-off with the release
-bars and the project's own checks. The figures of 1.0, 1.1 and 2.0 equal
-those of their own release runs; those of 3.0 equal its record. Each
-release's block starts with the make rule's heading line, and 1.0's with
-its first line below.
+2a276aa (runs/release_3_1.rst). It rebuilt releases 1.0, 1.1, 2.0, 3.0 and
+3.1 from a clean checkout and ran each one's whole sign-off with the
+release bars and the project's own checks. The figures of 1.0 to 3.0
+equal those of their own release runs; those of 3.1 equal its record.
+Each release's block starts with the make rule's heading line; 1.0's
+first line is added here, since the make rule prints none for it.
 
 ::
 
@@ -39,7 +39,7 @@ its first line below.
   PASS  check-latency
   PASS  check-views
   === release 1.1, the change on the routed database of 1.0
-  PASS  frozen       8 of 8 items passed, 224 s
+  PASS  frozen       8 of 8 items passed, 221 s
   PASS  goals        6 of 6 items passed, 0 s
   PASS  record       17 of 17 items passed, 0 s
   figures: bench_cycles=2277 bench_sustained_pct=61.98 synth_cells=60803
@@ -102,3 +102,28 @@ its first line below.
   PASS  check-xstate
   PASS  check-latency
   PASS  check-views
+  === release 3.1, the 1.5 GHz engine with its power recovered
+  PASS  frozen       4 of 4 items passed, 176 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_cycles=2273 bench_sustained_pct=77.61 synth_cells=52878
+      die_area_um2=38323 core_area_um2=37294 cell_area_um2=10413
+      wire_length_um=7.3342e+05 power_mw=72.619 period_ns=0.666
+      setup_slack_ns=0.017615 hold_slack_ns=0.012455 timed_endpoints=56005
+      exceptions=18 excepted_endpoints=4486 max_delays_ns=14.666
+  SIGNOFF PASS epc_engine_low_power: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  PASS  check-final
+  PASS  check-slvt
+  PASS  check-outline
+  PASS  check-pass-through
+  PASS  check-taps
+  PASS  check-route
+  PASS  equivalence
+  PASS  check-scan
+  PASS  check-xstate
+  PASS  check-latency
+  PASS  check-views
+  PASS  check-lef-pins
+  PASS  check-assertions
+
