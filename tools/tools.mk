@@ -33,8 +33,10 @@ EQCHECK_STRIP := s/,\s*scan_out(\s*\))/$$1/; s/\boutput\s+\[31:0\]\s+scan_out;/w
                  s/^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\);\n//mg
 
 # Synthesized against routed netlist, one to one; for release 1.1 the
-# netlist just after the scripted edits against the final one.
-EQCHECK_LAYOUT_START = $(if $(filter 1,$(ECO)),$(BUILD)/5_0_edits.v,$(BUILD)/1_synth.v)
+# netlist just after the scripted edits against the final one, and for
+# release 3.2 3.1's routed netlist against 3.2's (tools/spares.mk).
+EQCHECK_LAYOUT_START ?= $(if $(filter 1,$(ECO)),$(BUILD)/5_0_edits.v,$(BUILD)/1_synth.v)
+EQCHECK_NET ?= $(BUILD)/5_route.v
 
 # The pulse guard is off because the scan chains give the first stage of
 # each synchronizer a reader (the next scan input) that the synthesized
@@ -55,14 +57,14 @@ endef
 
 .PHONY: equivalence
 equivalence: export EQCHECK_LAYOUT = $(EQCHECK_LAYOUT_JOB)
-equivalence: $(BUILD)/5_route.v $(BUILD)/1_synth.v $(EQCHECK_LAYOUT_START) $(EQCHECK_JOB)
+equivalence: $(EQCHECK_NET) $(BUILD)/1_synth.v $(EQCHECK_LAYOUT_START) $(EQCHECK_JOB)
 	@set -e; folder=$$(realpath $(BUILD))/eqcheck; \
 	rm -rf $$folder; mkdir -p $$folder/in $$folder/layout/in; \
 	gatesyn ref --top $(DESIGN_TOP) $(if $(LANES),-G LANES=$(LANES)) $(addprefix -I ,$(RTL_INCLUDE)) \
 	  $(addprefix --lib ,$(LIB_SLOW) $(LIB_MACROS)) --remove-port scan_out \
 	  --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(RTL_FILES) > $$folder/ref.log 2>&1 \
 	  || { tail -20 $$folder/ref.log; exit 1; }; \
-	perl -0pe '$(EQCHECK_STRIP)' $(BUILD)/5_route.v > $$folder/in/net.v; \
+	perl -0pe '$(EQCHECK_STRIP)' $(EQCHECK_NET) > $$folder/in/net.v; \
 	perl -0pe '$(EQCHECK_STRIP)' $(EQCHECK_LAYOUT_START) > $$folder/layout/in/synth.v; \
 	cp $$folder/in/net.v $$folder/layout/in/net.v; \
 	cp -r $(BUILD)/synth_hints $$folder/in/; \
