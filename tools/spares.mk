@@ -11,6 +11,7 @@
 # as its reference.
 ifeq ($(SPARES),1)
 EQCHECK_LAYOUT_START := $(SPARES_START)/5_route.v
+EQCHECK_NET := $(SPARES_PROOF_NET)
 EQCHECK_STRIP += ; s/^\s*\S+\s+spare_c\d+_\w+\s*\([^;]*\);\n//mg
 equivalence: check-spare-connections $(SPARES_START)/5_route.v
 endif
