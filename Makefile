@@ -9,11 +9,13 @@ DESIGN_TOP := epc_engine
 # eight-lane engine in its own outline (lanes8/lanes8.mk); GRADE1500=1 builds
 # release 3.0, the eight-lane engine at 1.5 GHz (grade1500/grade1500.mk);
 # LOW_POWER=1 builds release 3.1, 3.0 with its power recovered
-# (low_power/low_power.mk).
+# (low_power/low_power.mk); SPARES=1 builds release 3.2, 3.1's routed layout
+# with spare cells added (spares/spares.mk).
 ECO ?=
 LANES8 ?=
 GRADE1500 ?=
 LOW_POWER ?=
+SPARES ?=
 ifeq ($(ECO),1)
 BUILD      := build/epc_engine_eco
 DESIGN_JSON := eco/design.json
@@ -26,6 +28,9 @@ DESIGN_JSON := grade1500/design.json
 else ifeq ($(LOW_POWER),1)
 BUILD      := build/epc_engine_low_power
 DESIGN_JSON := low_power/design.json
+else ifeq ($(SPARES),1)
+BUILD      := build/epc_engine_spares
+DESIGN_JSON := spares/design.json
 else
 BUILD      := build/epc_engine
 endif
@@ -64,9 +69,9 @@ DESIGN_JSON ?= design.json
 DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
 RTL_INCLUDE := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
-# Releases 3.0 and 3.1 have their own functional constraints, with clk_core
-# at 666 ps.
-FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500) $(LOW_POWER)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
+# Releases 3.0, 3.1 and 3.2 have their own functional constraints, with
+# clk_core at 666 ps.
+FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500) $(LOW_POWER) $(SPARES)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
 SHIFT_SDC   := constraints/epc_engine_shift.sdc
 PORTS_SDC   := constraints/epc_engine_ports.sdc
 export RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC
@@ -134,6 +139,9 @@ place:     $(BUILD)/3_place.def $(BUILD)/reports/3_place_check.txt
 cts:       $(BUILD)/4_cts.def
 route:     $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt
 
+# Release 3.2 makes no stage of its own up to the routed database, which its
+# insertion stage writes from 3.1's final one (spares/spares.mk).
+ifneq ($(SPARES),1)
 $(BUILD)/1_synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
@@ -182,6 +190,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route
 	$(RUN) $(call pnr_stage,flow/eco.tcl) > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
 endif
+endif # SPARES
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
                               flow/epc_engine.pins $(BUMPS_CONFIG)
@@ -243,3 +252,4 @@ include eco/eco.mk
 include lanes8/lanes8.mk
 include grade1500/grade1500.mk
 include low_power/low_power.mk
+include spares/spares.mk

@@ -15,4 +15,11 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
+# The die alone, where marks are drawn over the picture afterwards.
+if {[info exists ::env(PICTURE_DIE)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend options -area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+                              [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
 save_image -width 2600 {*}$options $::env(PICTURE)

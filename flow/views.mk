@@ -9,8 +9,8 @@
 PYTHON_EXE  ?= python3
 
 # Sign-off configuration of the build: 1.0, 1.1 with ECO=1, 2.0 with
-# LANES8=1, 3.0 with GRADE1500=1, or 3.1 with LOW_POWER=1.
-SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(if $(filter 1,$(LOW_POWER)),$(DESIGN_TOP)_low_power,$(DESIGN_TOP)))))
+# LANES8=1, 3.0 with GRADE1500=1, 3.1 with LOW_POWER=1, or 3.2 with SPARES=1.
+SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(if $(filter 1,$(LOW_POWER)),$(DESIGN_TOP)_low_power,$(if $(filter 1,$(SPARES)),$(DESIGN_TOP)_spares,$(DESIGN_TOP))))))
 export SIGNOFF_NAME
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 OWN_LOGS       := build/signoff/$(SIGNOFF_NAME)_own
@@ -167,7 +167,8 @@ check-latency:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run, then every check of the project's own. A failing
-# check that signoff/pending lists under its target name counts as open.
+# own check that signoff/pending_own lists under its target name counts as
+# open; signoff/pending is the sign-off's own list, for its checks alone.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_JOBS  ?= 4
@@ -185,11 +186,13 @@ signoff: signoff-build
 	@$(MAKE) --no-print-directory GRADE1500=1 signoff-build
 	@echo "=== release 3.1, the 1.5 GHz engine with its power recovered"
 	@$(MAKE) --no-print-directory LOW_POWER=1 signoff-build
+	@echo "=== release 3.2, 3.1 with spare cells for metal-only changes"
+	@$(MAKE) --no-print-directory SPARES=1 signoff-build
 	@echo "=== the CI steps that only make signoff runs"
 	@CI_SET=signoff scripts/ci.sh
 
 # One build's sign-off: 1.0 by default, 1.1 with ECO=1, 2.0 with LANES8=1, 3.0
-# with GRADE1500=1, 3.1 with LOW_POWER=1. The logs of the own checks go to
+# with GRADE1500=1, 3.1 with LOW_POWER=1, 3.2 with SPARES=1. The logs of the own checks go to
 # build/signoff/NAME_own.
 signoff-build: $(BUILD)/6_final.gds views
 	@mkdir -p $(OWN_LOGS)
@@ -198,7 +201,7 @@ signoff-build: $(BUILD)/6_final.gds views
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
-	  elif grep -qs "^$(SIGNOFF_NAME):$$check\b" signoff/pending; then \
+	  elif grep -qs "^$(SIGNOFF_NAME):$$check\b" signoff/pending_own; then \
 	    echo "OPEN  $$check  ($(OWN_LOGS)/$$check.log)"; \
 	  else \
 	    echo "FAIL  $$check  ($(OWN_LOGS)/$$check.log)"; status=1; \

@@ -445,10 +445,28 @@ proc scan_loads {net} {
   list $flops $ports
 }
 
+# Release 3.2's spares stand outside the chains and clock trees: the spare
+# list (SPARE_LIST) names them, and they are left out here.
+set spare_names [dict create]
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  if {[catch {open $::env(SPARE_LIST)} channel]} {
+    fail "cannot read the spare list $::env(SPARE_LIST)"
+  } else {
+    gets $channel
+    while {[gets $channel line] >= 0} { dict set spare_names [lindex [split $line ,] 0] 1 }
+    close $channel
+    if {![dict size $spare_names]} { fail "the spare list $::env(SPARE_LIST) names no cell" }
+  }
+}
+set spare_flops 0
 set flops [dict create]
 set unscanned 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $spare_names [$inst getName]]} {
+    if {[regexp {^(SDFH|ICG)} $master]} { incr spare_flops }
+    continue
+  }
   if {[string match SDFH* $master]} {
     dict set flops $inst 0
     if {[source_port [[$inst findITerm SE] getNet]] ne $::scan(enable)} {
@@ -460,6 +478,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {![dict size $flops]} { fail "no scan flops in the design" }
+if {[dict size $spare_names]} {
+  pass "[dict size $spare_names] cells of the spare list $::env(SPARE_LIST) left out of the scan and clock checks, $spare_flops of them flops and clock gates"
+}
 
 # Chains are followed from each scan input to its scan output.
 set chains 0

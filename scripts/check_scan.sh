@@ -63,6 +63,16 @@ done < "$report"
 [ ${#plusargs[@]} -eq $chains ] || fail "$report lists ${#plusargs[@]} chains, not $chains"
 
 scan_flops=$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$netlist")
+# Release 3.2's spare flops stand on no chain: the spare list names them.
+if [ -n "${SPARE_LIST:-}" ]; then
+  [ -r "$SPARE_LIST" ] || fail "cannot read the spare list $SPARE_LIST"
+  spare_flops=$(grep -cE '^spare_[^,]*,SDFH' "$SPARE_LIST" || true)
+  [ "$spare_flops" -gt 0 ] || fail "the spare list $SPARE_LIST names no spare flop"
+  in_netlist=$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +spare_' "$netlist" || true)
+  [ "$in_netlist" -eq "$spare_flops" ] || fail "$netlist has $in_netlist spare flops, the spare list $spare_flops"
+  scan_flops=$((scan_flops - spare_flops))
+  echo "spares: $spare_flops spare flops of the spare list $SPARE_LIST left out of the chains"
+fi
 [ "$scan_flops" -eq "$total" ] || fail "$netlist has $scan_flops scan flops, the chains hold $total"
 echo "chains: $chains, $total scan flops in $netlist"
 

@@ -114,6 +114,16 @@ step low-power-early     signoff run signoff/epc_engine_low_power.toml --early b
                            --out build/signoff/ci_low_power_early -j 4
 
 # ----------------------------------------------------------------------------
+# Release 3.2, spare cells on 3.1's routed layout
+# ----------------------------------------------------------------------------
+step spares-function     signoff run signoff/epc_engine_spares.toml --only lock,design \
+                           --out build/signoff/ci_spares_function -j 4
+step spares-stage        make SPARES=1 final
+step spares-connections  make SPARES=1 check-spare-connections
+step spares-bad-inputs   env SPARES_PROOF_GATE=1 tests/cases/spares_bad_inputs.sh
+step spares-equivalence  make SPARES=1 equivalence
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
