@@ -63,7 +63,7 @@ What each trial changed:
   against 3.0 (flops -1.41, clock tree -0.67). The head, now behind its
   gate, reads +14.7 ps, the ``res_tdata`` outputs +72.5 ps.
 - t3: t2 with registers that share an enable behind one gate up to 32
-  (``CLOCK_GATE_MAX_BITS``; gatesyn's own choice gave 8 to 15): 464 gates.
+  (``CLOCK_GATE_MAX_BITS``; synthesis's own choice gave 8 to 15): 464 gates.
   -0.47 mW against t2 (gates -0.33, logic -0.53, tree +0.22).
 - t4: t2 with the tree built from BUFx4, BUFx6f and BUFx8 below the root,
   without BUFx12f. -0.09 mW, setup +10.6 ps. Not kept.
