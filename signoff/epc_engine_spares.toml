@@ -34,8 +34,8 @@ reason = "release 3.2 adds spare cells and their tie nets, all named spare_*, to
 # ----------------------------------------------------------------------------
 # Change bounds
 # ----------------------------------------------------------------------------
-# From the spare list of the insertion stage (runs/spares_stage.rst): 1750
-# cells in 83 clusters (ties included: 83 TIELOx1, 83 TIEHIx1); the 83 low
+# From the spare list of the insertion stage (runs/spares_stage.rst): 1782
+# cells in 85 clusters (ties included: 85 TIELOx1, 85 TIEHIx1); the 85 low
 # tie nets are the only wired nets, the high ones having a driver alone.
 [[goal]]
 figure = "cells_moved"
@@ -47,10 +47,10 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 1750
-max = 1750
+min = 1782
+max = 1782
 
 [[goal]]
 figure = "nets_rerouted"
-min = 83
-max = 83
+min = 85
+max = 85

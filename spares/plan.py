@@ -88,7 +88,7 @@ def main():
     ap.add_argument("--min-cells", type=int, default=200)
     ap.add_argument("--tight-cells", type=int, default=40)
     ap.add_argument("--macro-margin", type=float, default=3.0)
-    ap.add_argument("--merge-um", type=float, default=10.0)
+    ap.add_argument("--merge-um", type=float, default=8.0)
     ap.add_argument("--reach", type=float, default=21.0)
     ap.add_argument("--reach-icg", type=float, default=29.0)
     ap.add_argument("--logic-flavour", default="L")

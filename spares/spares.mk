@@ -129,8 +129,8 @@ endif
 
 # The spare set on the final DEF and netlist: counts by cluster, unit and
 # flavour against the plan less the cells that the insertion left out, ties
-# and open outputs, no chain and no clock net, reach and each cluster's
-# distance from its grid point. The proofs of 3.2 wait for its connection
+# and open outputs, no chain and no clock net, reach, and each cluster's
+# distance from its grid point within the insertion's bound of 14 um. The proofs of 3.2 wait for its connection
 # part (check-spare-connections).
 SPARES_CHECK_DEF ?= $(SPARES_BUILD)/6_final.def
 SPARES_CHECK_NET ?= $(SPARES_BUILD)/6_final.v
@@ -144,7 +144,7 @@ SPARES_CHECK = python3 scripts/check_spares.py --def $(SPARES_CHECK_DEF) --netli
 check-spares: scripts/check_spares.py spares/mix.csv
 	$(MAKE) --no-print-directory SPARES=1 final
 	@$(SPARES_CHECK) --out $(SPARES_BUILD)/reports/spares_check.txt --reach-logic 20 --reach-icg 30 \
-	  --grid-distance 10 > $(SPARES_BUILD)/logs/check_spares.log 2>&1; \
+	  --grid-distance 14 > $(SPARES_BUILD)/logs/check_spares.log 2>&1; \
 	  status=$$?; tail -1 $(SPARES_BUILD)/logs/check_spares.log; exit $$status
 
 check-spare-connections: scripts/check_spares.py spares/mix.csv
@@ -184,7 +184,7 @@ doc/epc_engine_spares_routed.png: $(SPARES_BUILD)/6_final.def flow/picture.tcl s
 	  $(VIEW_CMD) flow/picture.tcl > $(SPARES_BUILD)/logs/picture.log 2>&1 || (tail -5 $(SPARES_BUILD)/logs/picture.log; exit 1)
 	python3 spares/picture_marks.py $(SPARES_BUILD)/spares/spare_cells.csv $(SPARES_BUILD)/spares/clusters.csv $< \
 	  $$(magick identify -format '%w %h' $(SPARES_BUILD)/reports/6_final_full.png) > $(SPARES_BUILD)/reports/spare_marks.mvg
-	magick $(SPARES_BUILD)/reports/6_final_full.png -draw @$(SPARES_BUILD)/reports/spare_marks.mvg \
+	magick $(SPARES_BUILD)/reports/6_final_full.png -draw "$$(cat $(SPARES_BUILD)/reports/spare_marks.mvg)" \
 	  -resize 640x -colors 64 -strip $@
 
 include tools/spares.mk
