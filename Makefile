@@ -194,12 +194,16 @@ endif # SPARES
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
                               flow/epc_engine.pins $(BUMPS_CONFIG)
-	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v BUMPS_CONFIG=$(BUMPS_CONFIG) $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
+	CHECK_DEF=$< CHECK_NETLIST=$(BUILD)/1_synth.v BUMPS_CONFIG=$(BUMPS_CONFIG) SPARE_LIST=$(SPARE_LIST) \
+	  $(RUN) $(VIEW_CMD) scripts/check_floorplan.tcl \
 	  > $@.log 2>&1 || (grep -v "^\[INFO" $@.log; exit 1)
 	@mv $@.log $@
 
 check-floorplan: $(BUILD)/reports/3_place_check.txt
 	@tail -3 $<
+
+# Release 3.2 names its spare list here (spares/spares.mk).
+SPARE_LIST ?=
 
 # Each own check on an input that it must reject.
 bad-inputs: $(BUILD)/3_place.def $(BUILD)/5_route.v

@@ -152,7 +152,8 @@ check-views: scripts/check_views.sh scripts/check_views.tcl $(CHECK_SOURCES) flo
 	  VIEW_CMD="$(RUN) $(VIEW_CMD) -threads $(THREADS)" scripts/check_views.sh
 
 # Simulations of the RTL and of the routed netlist.
-SIM_CHECKS := CHECK_DIR=build/signoff/$(SIGNOFF_NAME)_checks SIM_CPUS=$(CPUS) DESIGN_JSON=$(DESIGN_JSON)
+SIM_CHECKS = CHECK_DIR=build/signoff/$(SIGNOFF_NAME)_checks SIM_CPUS=$(CPUS) DESIGN_JSON=$(DESIGN_JSON) \
+             SPARE_LIST=$(SPARE_LIST)
 
 check-scan: $(BUILD)/5_route.v
 	$(SIM_CHECKS) scripts/check_scan.sh $< $(BUILD)/reports/scan_chains.txt

@@ -113,8 +113,9 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(SPARES_WORK)/5
 
 $(BUILD)/1_synth.v $(BUILD)/2_floorplan.def: $(BUILD)/5_route.odb
 
-# The flow's scan and clock checks leave out the cells of the spare list.
-export SPARE_LIST := $(SPARES_WORK)/spare_cells.csv
+# The flow's scan and clock checks leave out the cells of the spare list,
+# which their rules hand them; a sub-make of another release gets none.
+SPARE_LIST := $(SPARES_WORK)/spare_cells.csv
 
 # Own checks of 3.2 besides those of every release: the spare set, and its
 # LEF abstract's pins against 3.0's.
