@@ -74,3 +74,18 @@ epc_engine_low_power,setup_slack_ns,0.017615
 epc_engine_low_power,synth_cells,52878
 epc_engine_low_power,timed_endpoints,56005
 epc_engine_low_power,wire_length_um,733421
+epc_engine_spares,bench_cycles,2273
+epc_engine_spares,bench_sustained_pct,77.61
+epc_engine_spares,cell_area_um2,10670
+epc_engine_spares,core_area_um2,37294.5
+epc_engine_spares,die_area_um2,38323.2
+epc_engine_spares,excepted_endpoints,4486
+epc_engine_spares,exceptions,18
+epc_engine_spares,hold_slack_ns,0.012455
+epc_engine_spares,max_delays_ns,14.666
+epc_engine_spares,period_ns,0.666
+epc_engine_spares,power_mw,72.6308
+epc_engine_spares,setup_slack_ns,0.018354
+epc_engine_spares,synth_cells,52878
+epc_engine_spares,timed_endpoints,56005
+epc_engine_spares,wire_length_um,735503

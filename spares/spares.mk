@@ -165,7 +165,7 @@ check-spare-lef-pins: scripts/check_lef_pins.py
 # The spare list for a metal-only change, from the final layout's spares and
 # its setup paths under the measurement's margin.
 SPARE_LIST_VIEW := $(SPARES_BUILD)/views/$(DESIGN_TOP)_spare_list.csv
-spare-list: $(SPARE_LIST_VIEW)
+spare-list: $(SPARE_LIST_VIEW) doc/epc_engine_spares_spare_list.csv
 
 $(SPARES_BUILD)/spares/measure_3_2/tight.csv: $(SPARES_BUILD)/6_final.odb spares/measure.tcl
 	$(MAKE) --no-print-directory SPARES=1 spares-measure MEASURE_DB=$(SPARES_BUILD)/6_final.odb \
@@ -175,6 +175,10 @@ $(SPARE_LIST_VIEW): $(SPARES_BUILD)/spares/measure_3_2/tight.csv spares/spare_li
 	@mkdir -p $(dir $@)
 	python3 spares/spare_list.py --cells $(SPARES_BUILD)/spares/spare_cells.csv --tight $< \
 	  --source "the final layout of release 3.2 ($(SPARES_BUILD)/6_final.odb)" --out $@
+
+# The committed copy of the spare list, the release's hand-off of it.
+doc/epc_engine_spares_spare_list.csv: $(SPARE_LIST_VIEW)
+	cp $< $@
 
 # The layout picture of 3.2, drawn as that of 1.0 is, with every spare cell
 # marked and every cluster's grid point ringed.
