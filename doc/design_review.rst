@@ -680,3 +680,103 @@ not these.
        where needed, listed in the README.
      - the CI timing record: 2,152 s for 3.0's list, 1,618 s for the new
        list with 3.1 in; ``make signoff`` runs the moved steps
+
+5 Spare cells (release 3.2)
+===========================
+
+The plan of release 3.2 (architecture, section 16) was reviewed before any
+work on it. Its findings carry the letter S. The IDs of sections 1 to 4 are
+not these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - S1
+     - The project's proofs meet about 130 spare flops and 30 clock gates
+       that nothing reads and that have no partner, and the proof tool
+       refuses unread registers beside paired ones.
+     - serious
+     - Proofs on copies without ``spare_*``, after the spare check has
+       shown them disconnected; the paired proof against 3.1's routed
+       netlist.
+     - ``make SPARES=1 equivalence``: the RTL proof and the paired proof
+       against 3.1's routed netlist both EQUIVALENT (own check of the
+       sign-off run, runs/spares_stage.rst); with one spare output joined
+       to a logic net the spare check's connection part fails and the
+       proofs stop before they run (``tests/cases/spares_bad_inputs.sh``,
+       CI step ``spares-bad-inputs``)
+   * - S2
+     - Incremental routing moves neighbours and clock trunks whatever
+       their wire type, a routed database cannot be routed again with a
+       lower top layer, and ``[frozen] layers`` held only M8 and M9.
+     - serious
+     - Tie nets routed in a scratch session from the DEF with every 3.1
+       net held as special wiring, on M2 and M3, and spliced in;
+       ``layers`` M1 to M9 with ``spare_*`` excepted.
+     - ``spares/ties.tcl`` and ``spares/splice.py`` (every one of 3.1's
+       69,974 nets word for word in the spliced DEF); the sign-off's
+       frozen check (every layer M1 to M9, placement, clock tree, logic)
+   * - S3
+     - Two flops and two buffers a cluster cannot carry this block's kind
+       of change (a record bit: 16 flops in the site generator, 12 in the
+       fit; a configuration bit: two flops on each clock).
+     - serious
+     - Four ``SDFHx1`` a cluster; flop-rich clusters (8 ``SDFHx1``, 4
+       ``BUFx4``) in the site generator, the fit's tag stages, the result
+       packer and the register bridge, after counting their free sites.
+     - runs/spares_measure.rst (free sites by unit); seven flop-rich
+       clusters (two in the site generator, two by the tag stages, one in
+       the result packer, one in the register bridge, one by the register
+       file on ``clk_cfg``); the spare check's counts by unit. 70 of the
+       plan's 368 flops found no site in the lane corridor's centre
+       (open, runs/spares_stage.rst)
+   * - S4
+     - An LVT spare and its two new nets cost 65 to 75 ps, against 3.1's
+       tight groups at +17.6 to +36.2 ps; straight-line reach understates
+       the route.
+     - serious
+     - SLVT logic spares at a closer pitch beside groups under 40 ps, LVT
+       elsewhere; reach by Manhattan distance; the spare list gives the
+       groups near each spare with their slack.
+     - 26 tight clusters with SLVT logic spares, two clusters in each of
+       the five densest squares; the spare check's reach and flavour
+       counts; the spare list (``doc/epc_engine_spares_spare_list.csv``)
+       with the groups under 40 ps within 10 um of each spare
+   * - S5
+     - A repair resizes or buffers 3.1 cells, legalization moves their
+       neighbours, and the frozen ``placement`` item fails.
+     - serious
+     - The stage never repairs; a path that loses more than 1 ps gets its
+       nearest clusters moved or removed.
+     - the stage has no repair step; ``spares/couplings.py`` lists the
+       groups that lost slack and the tie nets coupling onto them; the
+       first run's 2.7 ps loss came from flops carried up to 90 um on long
+       tie nets, and spares now stay within 14 um of their grid points;
+       the released layout loses no group more than 0.5 ps (no cluster
+       moved or removed, runs/spares_stage.rst)
+   * - S6
+     - One clock gate in every fourth cluster cannot meet a 15 um reach.
+     - minor
+     - One in every second cluster, with a reach of about 30 um.
+     - 46 clusters with a clock gate (checkerboard and the clusters
+       nearest the cells farthest from one); reach by the spare check
+       (open where the corridor's centre lost its gates)
+   * - S7
+     - The frozen ``clock_tree`` item lists every spare flop and gate as
+       a new sink on its tie net.
+     - minor
+     - ``except = ["spare_*"]`` covers every kept item.
+     - signoff/epc_engine_spares.toml; the sign-off's frozen check
+   * - S8
+     - CI builds 3.1 only through its repair stage and already takes
+       1,520 s, and 3.2 needs 3.1's final stage.
+     - minor
+     - CI's 3.2 steps timed on a dry run before deciding which move to
+       ``make signoff``.
+     - runs/ci_timing.rst (dry runs with 3.2's five steps)

@@ -982,3 +982,84 @@ report-power`` with the sign-off's activity (73.2 mW at TT by that
 script). Each SRAM is charged 1.69 mW on top of its typical-only Liberty
 view in every figure, and glitches are left out. The workload takes 3,010
 ns, so it costs 218.6 nJ (3.0: 229.1 nJ), 48.4 pJ a cycle.
+
+13 Release 3.2
+==============
+
+Release 3.2 is release 3.1 with spare cells added to its routed layout
+(specification, section 21). Every cell and wire of 3.1 stays where it
+is: ports, function, records, ID register (0x45504302), pipeline, latency,
+port budgets, resets, outline, pins, pin order, bump map and grid are
+3.1's, and so are its clock trees and scan chains. A chip that carries 3.1
+(or 3.0) takes 3.2's views in their place with no other change: the LEF
+PIN sections, signal and supply, equal 3.0's (``make SPARES=1
+check-spare-lef-pins``). The views are built in build/epc_engine_spares
+and carry the top and LEF macro ``epc_engine``; the netlist and SPEF hold
+the spares, each with its inputs tied low and its outputs open, so the
+Liberty models and port timing are 3.1's within coupling noise.
+
+13.1 Making a metal-only change
+-------------------------------
+
+A change on 3.2 keeps its base masks: every cell, fill included, stays
+where it is, and only metal and via layers change. The steps:
+
+1. Choose the spares from the spare list (``epc_engine_spare_list.csv``
+   in the views; the copy of the release is
+   doc/epc_engine_spares_spare_list.csv). Each row gives the instance,
+   cell, flavour (LVT or SLVT), location of the cell's centre in um,
+   cluster, the cluster's tie nets, and the setup path groups under 40 ps
+   whose cells lie within 10 um, with their worst slack at SS in 3.2. A
+   spare next to a tight group is SLVT; take the nearest spare of the
+   type, and count its route at Manhattan distance.
+2. Cut the spare's inputs from its cluster's ``spare_<cluster>_tie0`` net:
+   each input of a used spare is disconnected from the tie net and joined
+   to its new driver. An input that the change leaves at 0 stays on the
+   tie net; one that must be 1 joins ``spare_<cluster>_tie1``, driven by
+   ``spare_<cluster>_tiehi``, which has no load before the change. The
+   tie cells stay, and so does the low tie net of the unused spares.
+3. Join the outputs (``Y``, ``QN``, ``GCLK``): all are open in 3.2.
+   ``SDFHx1`` has only ``QN``, so a new register bit reads inverted, as
+   every flop of the block does.
+4. A spare flop joins a clock: move its ``CLK`` from the tie net to a leaf
+   net of the tree that clocks its neighbours (the spare list's location
+   and the SPEF give the leaf nets nearby), or to the ``GCLK`` of a spare
+   ``ICGx1`` whose ``CLK`` joins a leaf net and whose ``ENA`` takes the
+   new enable; tie that gate's ``SE`` to ``scan_en``'s buffer tree so
+   that shift mode opens it, as synthesis's gates do. Clock skew from a
+   new leaf must be read in the change's sign-off.
+5. A spare flop joins a scan chain: move ``SE`` from the tie net to the
+   ``scan_en`` tree and ``SI`` to the ``QN`` of the last flop of a chain
+   in its clock domain, and take the chain's scan output from the spare's
+   ``QN``; the chain grows by one, so the pattern set of the change is new
+   (integration notes, section 12.1, for the chains of 3.1). Don't end a
+   chain on a synchronizer's first stage.
+6. Route the changed nets on the layers that the change may use, in a
+   scratch session that holds every other net as special wiring, as
+   3.2's stage does (``spares/ties.tcl``), and splice their wiring in.
+
+The change's sign-off holds the base: a ``[frozen]`` table on 3.2's final
+DEF with ``base_layers``, so that the same cells stand in the same places,
+fill included, and with the layers that the change keeps in ``layers``:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "build/epc_engine_spares/6_final.def"
+   keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["M4", "M5", "M6", "M7", "M8", "M9"]    # the layers the change keeps
+   except = ["spare_*", "<the changed nets>"]
+   reason = "a metal-only change on 3.2: spares take the new logic, wires change on M1 to M3 alone"
+
+``logic`` cannot be kept, since the change changes it; its own
+equivalence check takes the resynthesized RTL of the change as its
+reference.
+
+13.2 What the spares cost
+-------------------------
+
+Leakage alone: the spares' inputs are tied and their outputs open, so no
+spare switches. The tie nets are new wires on M2 and M3 beside 3.1's, and
+their coupling is the only timing effect; the stage keeps every spare
+within 14 um of its grid point so that no tie net runs far (a first run
+that did not lost 2.7 ps on a lane path, runs/spares_stage.rst).

@@ -1155,3 +1155,127 @@ gate enable at +20.0 ps and has no stage over 82 ps; 3.0's long-wire OR2 is
 gone. Outline, pins and pin order are checked by the sign-off's frozen
 check against 3.0's final DEF, and the LEF abstract's PIN sections, signal
 and supply, by an own check against 3.0's (``check-lef-pins``).
+
+21 Release 3.2: spare cells for metal-only changes
+==================================================
+
+21.1 What changes
+-----------------
+
+Release 3.2 is release 3.1 with a set of spare cells added to its routed
+layout, with every cell and every wire of 3.1 left as it is, so that a
+later functional change can be made in the metal and via masks alone.
+Function, sources, constraints, bench, ``clk_core`` at 666 ps, the
+workload's 2,273 cycles, the latency of 21 cycles, outline, pins, pin
+order, bump map, grid and port budgets are 3.1's; there is no RTL change.
+``make SPARES=1`` builds it in ``build/epc_engine_spares`` from 3.1's final
+database, which a sub-make builds in 3.1's own folder. Its design
+description (spares/design.json) names 3.1's sources, and its sign-off
+configuration (signoff/epc_engine_spares.toml) includes the locked
+signoff/epc_engine_spares.limits.toml with 3.0's settings and bump files, as
+3.1 does; the sign-off's equivalence check takes 3.1's synthesized netlist
+as its reference.
+
+21.2 The spare set
+------------------
+
+The set follows architecture plan section 16.2, measured first on 3.1's
+final layout (runs/spares_measure.rst). Clusters stand at the centres of
+20 um squares over the core (``spares/plan.py``); a square with fewer than
+200 logic cells gets none, and where the macro rows break the grid the
+logic cell farthest from every cluster gets a cluster of its own until
+every cell lies within 21 um of a grid point. A square holding 40 or more
+cells of 3.1's setup paths under 40 ps is tight: its logic spares are SLVT,
+and one holding 80 or more gets two clusters 10 um apart. Every second
+square, checkerboard-wise, holds a clock gate, and more clusters take one
+until every cell lies within 29 um of one. Seven clusters are flop-rich,
+each the cluster nearest to most registers of its unit: two in the site
+generator, two beside the edge fit's tag stages, one in the result packer,
+one in the register bridge and one beside the register file on
+``clk_cfg``. That gives 85 clusters, 26 of them tight.
+
+=================  ========  ==========  ==============================================
+Cell               Standard  Flop-rich   Use in a change
+=================  ========  ==========  ==============================================
+``INVx2``          2         2           a polarity
+``BUFx2``          1         1           a new or longer net
+``BUFx4``          2         4           a new or longer net
+``NAND2x1``        2         2           a term added or removed
+``NOR2x1``         2         2           a term added or removed
+``AND2x2``         1         1
+``OR2x2``          1         1
+``AO22x1``         1         1           a select between two values
+``OAI22x1``        1         1           a select, inverted
+``XOR2x1``         1         1           a compare or parity bit
+``XNOR2x1``        1         1           a compare or parity bit
+``SDFHx1``         4         8           a register bit; joins a chain
+``ICGx1``          0 or 1    0 or 1      a gate for new register bits (46 clusters)
+``TIELOx1``        1         1           the spares' inputs
+``TIEHIx1``        1         1           a constant 1 for a change
+=================  ========  ==========  ==============================================
+
+The mix is the plan's but for ``AO22x1`` in place of ``AOI22x1``: 3.1
+selects between two values with AO22 and AO32 cells (945 and 6,136) and
+uses no AOI22, so a change takes the select without an inverter after it
+(spares/mix.csv). Logic spares in tight clusters are SLVT, elsewhere LVT;
+flops, clock gates and tie cells are LVT, as 3.1's flops are.
+
+Every input of a spare (data, scan enable and scan input, clock, clock
+gate enable) is on its cluster's ``spare_<cluster>_tie0`` net, driven by
+``spare_<cluster>_tielo``; ``spare_<cluster>_tie1``, driven by
+``spare_<cluster>_tiehi``, has no load and gives a change a constant 1.
+Every output is open. A spare therefore draws leakage only and stands
+outside the clock trees and the scan chains. Spares are named
+``spare_<cluster>_<type>_<n>``, each ``dont_touch``.
+
+21.3 Insertion
+--------------
+
+A scripted stage on 3.1's final database (``spares/insert.tcl``): the fill
+is removed, every cell of 3.1 is locked, and the spares are legalized
+into free sites near their grid points. A spare is kept only where each of
+its input pins has two free M2 tracks over it, where the M2 that the kit
+draws inside flops, clock gates and XORs keeps 36 nm along the track and
+32 nm across it from 3.1's M2 (the line-end keep-out of the technology
+LEF), and within 14 um of its grid point; otherwise its site is held and
+it starts again from its grid point shifted along rings out to 12 um. A
+spare that finds no such site is left out and listed
+(``spares/left_out.csv`` of the build), rather than placed far away on a
+long tie net: a first run that let the placer carry flops up to 90 um
+lost 2.7 ps on a lane's pixel path through the coupling of such a net
+(runs/spares_stage.rst). The fill goes back (start cells under their own
+names where no spare overlaps them), and the tie nets are connected.
+
+The tie nets are routed in a scratch session from the insertion's DEF
+(``spares/ties.tcl``) in which every net of 3.1 is a special net with its
+shapes as special wires, on M2 and M3 alone; their wiring is spliced into
+the DEF (``spares/splice.py``), which fails unless every one of 3.1's
+69,974 nets reappears word for word. Where the router finds no access
+point to a spare's pin, or leaves a violation on a tie net, that spare's
+site is held and the insertion and routing run again
+(``spares/avoid.py``, up to six attempts). The spliced DEF becomes the
+routed database, and 1.0's final stage makes the final one. The stage never
+repairs.
+
+The stage's figures are cells added (spares and tie cells), cells moved
+and removed (none) and nets rerouted (the low tie nets alone); the
+sign-off's frozen check holds them to the spare list.
+
+21.4 Checks and proofs
+----------------------
+
+``make SPARES=1 check-spares`` (``scripts/check_spares.py``) reads the final
+DEF and netlist: counts of each type by cluster, unit and flavour against
+the plan less the listed left-out cells, every input on its own cluster's
+low tie net and every output open in both views, no spare in a scan chain
+(traced from the scan inputs) and none on a clock net (traced from both
+clock ports), the reach of each type from every logic cell, and each
+cluster's distance from its grid point. Its connection part
+(``check-spare-connections``) gates the project's proofs: they run on
+copies of the netlists without the ``spare_*`` cells, the RTL proof as for
+every release and the paired proof with 3.1's routed netlist as the
+reference. ``tests/cases/spares_bad_inputs.sh`` shows the check failing on
+a spare output joined to a logic net and on a missing cluster, and the
+proofs stopping at their gate on the joined output. The flow's scan and
+clock checks (``check_floorplan.tcl``, ``check_scan.sh``) take the spares
+from the spare list and say so in their output.

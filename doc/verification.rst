@@ -798,3 +798,58 @@ Coverage misses 3.0's lines and branches, and one new branch: the hold
 branch of the lanes' output FIFO count (``epc_sample_lane.sv`` line 502 of
 the 3.1 copy), whose clock now ticks only when an item enters or is
 popped, or in the reset, the condition that the branch tests.
+
+17 Release 3.2
+==============
+
+Release 3.2 has 3.1's RTL and bench: its design description
+(``spares/design.json``) names the sources of 3.1's copy, so the locked
+bench, the run list and every RTL figure are 3.1's. What is new is judged
+on the final netlist with the spares: the sign-off's gate-level bench runs
+on it, its equivalence check proves it against 3.1's synthesized netlist,
+and its RTL proof against the RTL. In the first whole sign-off of 3.2
+(runs/spares_stage.rst, section 5):
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Bench                  16 of 16 items: 12 runs, 2,273 workload cycles, 77.61%
+Coverage               lines 99.56%, branches 98.33% (3.1's)
+Mutants                26 of 30 and 19 of 20 caught, 3.1's survivors 1, 7, 20
+                       and 29 among them
+Gate-level bench       24 of 24 items: every run on the synthesized and final
+                       netlists from three random starts and from all ones
+Equivalence            12,988 of 12,988 registers' next states proved against
+                       3.1's synthesized netlist
+RTL proof              12,900 of 12,988 registers proved; 88 of 40,667 compare
+                       points rest on 20,000 random cycles, as in 3.1
+Structure              7 of 7 items: the spares' open outputs and tie nets
+                       raise no finding
+=====================  ==========================================================
+
+The project's own checks of 3.2:
+
+- ``check-spares`` (``scripts/check_spares.py``) reads the final DEF and
+  netlist: counts by cluster, unit and flavour against the plan less the
+  91 listed left-out cells; 3,758 spare inputs on their clusters' low tie
+  nets and every output open, in both; no spare reached from a scan input
+  (12,964 chain flops traced) and none on the 1,075 clock nets traced from
+  ``clk_core`` and ``clk_cfg``. It fails on reach (listed open, README
+  section 2). ``tests/cases/spares_bad_inputs.sh`` (CI step
+  ``spares-bad-inputs``) shows its connection part passing on the good
+  inputs and failing on a spare output joined to a logic net (in the DEF
+  and the netlist), on a deleted cluster and on a missing spare list; with
+  the joined output, the proofs stop at their gate before they run.
+- ``equivalence`` proves copies without the spares: the RTL proof with
+  registers free and the paired proof against 3.1's routed netlist, both
+  EQUIVALENT, after ``check-spare-connections`` has passed.
+- ``check-scan`` and the final check (``check_floorplan.tcl``) take the
+  spares from the spare list and print how many they left out; the scan
+  shift passed through the 32 chains (12,964 flops, 298 spare flops left
+  out).
+- ``check-spare-lef-pins``: the LEF PIN sections equal 3.0's (924 pins, 2
+  supply). The DEF lists the supply pins first, so the stage makes them
+  again last, as 3.1's database holds them; before that, the check failed
+  on the pin order of the first build.
+
+No test was added: the bench is locked, and 3.2 changes no function.

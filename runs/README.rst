@@ -51,6 +51,9 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.1-t9            2026-12-24  b7a216d  8      final  \-      +17.4   0.0     +12.9  \-        \-   \-
 3.1-signoff       2026-12-24  b7a216d  8      final  67,194  +17.6   0.0     +12.5  0         0    10,413.1
 3.1-release       2026-12-24  2a276aa  8      final  67,194  +17.6   0.0     +12.5  0         0    10,413.1
+3.2-run2          2026-12-24  \-       8      final  \-      +14.9   0.0     +12.9  \-        \-   \-
+3.2-run6          2026-12-24  f2c638d  8      final  \-      +17.4   0.0     +12.9  \-        0    \-
+3.2-signoff       2026-12-24  f2c638d  8      final  68,976  +18.4   0.0     +12.5  0         0    10,670.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -122,6 +125,11 @@ Record                        Runs
                               step list with 3.1
 ``release_3_0.rst``           the release run of 3.0
 ``release_3_1.rst``           3.1-release: the release run of 3.1
+``spares_measure.rst``        3.1's final layout measured for 3.2: free
+                              sites by unit, cell use, tight groups
+``spares_stage.rst``          3.2-run2, 3.2-run6 and the other runs of 3.2's
+                              insertion stage, the spare set, and
+                              3.2-signoff with its record run
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
@@ -146,3 +154,9 @@ other trials are in the record. 3.1-signoff is the whole sign-off of t9's
 layout on the working build (runs/low_power_signoff.rst), and 3.1-release
 the release run on a clean checkout of 2a276aa (runs/release_3_1.rst),
 whose final DEF is the same.
+
+The 3.2 rows are 3.2's insertion stage on 3.1's final database
+(runs/spares_stage.rst): run 2 with spares carried far from their grid
+points, run 6 as committed in f2c638d; their slacks are the flow's final
+report (one session, both corners). 3.2-signoff is the whole sign-off of
+run 6's layout on the working build.
