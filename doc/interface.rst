@@ -286,3 +286,10 @@ synthesized netlist is proved equal to 3.0's register by register but for
 the crossbar's read-data registers, which no port reads directly and which
 now keep their value where 3.0 reloaded an unread macro output. The status
 counts (records, tiles, stalls) read as in 3.0.
+
+Release 3.2 is release 3.1 with spare cells for metal-only changes
+(specification, section 21). It has 3.1's RTL, so nothing at the ports
+changes: ports, protocol, registers, records, the ID register
+(0x45504302), the stream timing, 2,273 workload cycles and the latency of
+21 cycles are 3.1's. A later metal-only change made on 3.2 would change
+the ID register only if its RTL change says so.
