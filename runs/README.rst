@@ -121,8 +121,8 @@ Record                        Runs
                               of 3.1's power levers (t1 to t11)
 ``low_power_signoff.rst``     3.1-signoff: first whole sign-off of 3.1 and
                               its record run
-``ci_timing.rst``             CI's steps timed on three dry runs, and the
-                              step list with 3.1
+``ci_timing.rst``             CI's steps timed on dry runs, and the
+                              step lists with 3.1 and 3.2
 ``release_3_0.rst``           the release run of 3.0
 ``release_3_1.rst``           3.1-release: the release run of 3.1
 ``spares_measure.rst``        3.1's final layout measured for 3.2: free

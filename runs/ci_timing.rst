@@ -79,3 +79,30 @@ Step                          a94c5b8       8f46b84
 ``low-power-early``           \-            191
 Total                         2,152         1,618
 ============================  ============  ==============
+
+3 Release 3.2's steps
+=====================
+
+3.2 adds five steps: its lock and design checks (``spares-function``), its
+stage from 3.1's final database (``spares-stage``: 3.1's final stage, the
+plan, the insertion and tie routing with their retries, the splice and
+3.2's final stage), the spare check's connection part, the spare check's
+bad inputs with the proofs stopping at their gate, and the proofs without
+the spares. Two dry runs of ``.ci/run`` on fresh clones, empty HOME, cores
+0 to 6:
+
+- ba94137, beside the first sign-offs of 3.2: 28 passed, 4 failed, 1,780
+  s. ``spares-stage`` failed: the spare list, exported by 3.2's rules,
+  reached the sub-make of 3.1's final stage, whose final check then could
+  not read it; the three later 3.2 steps failed with it. Fixed in b6cd02f.
+- 68e53e4 (the list and scripts of 3.2's release), beside the start of a
+  release run: 32 passed, 0 failed, 2,045 s (34 minutes, over the aim of
+  30 and far inside the 180 allowed). Its 3.2 steps took 543 s:
+  ``spares-function`` 13, ``spares-stage`` 367, ``spares-connections`` 14,
+  ``spares-bad-inputs`` 45, ``spares-equivalence`` 104. The other steps
+  took about what they took on 8f46b84 (``function`` 274, ``route`` 179,
+  ``low-power-early`` 178).
+
+No step moved to ``make signoff`` for 3.2: the whole spare check (reach)
+fails and is listed open, so it runs among 3.2's own checks in ``make
+signoff`` alone, and CI runs its connection part.
