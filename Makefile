@@ -10,12 +10,14 @@ DESIGN_TOP := epc_engine
 # release 3.0, the eight-lane engine at 1.5 GHz (grade1500/grade1500.mk);
 # LOW_POWER=1 builds release 3.1, 3.0 with its power recovered
 # (low_power/low_power.mk); SPARES=1 builds release 3.2, 3.1's routed layout
-# with spare cells added (spares/spares.mk).
+# with spare cells added (spares/spares.mk); RESETS=1 builds release 3.3,
+# the reset and status mends made from 3.2's spare cells (resets/resets.mk).
 ECO ?=
 LANES8 ?=
 GRADE1500 ?=
 LOW_POWER ?=
 SPARES ?=
+RESETS ?=
 ifeq ($(ECO),1)
 BUILD      := build/epc_engine_eco
 DESIGN_JSON := eco/design.json
@@ -31,6 +33,9 @@ DESIGN_JSON := low_power/design.json
 else ifeq ($(SPARES),1)
 BUILD      := build/epc_engine_spares
 DESIGN_JSON := spares/design.json
+else ifeq ($(RESETS),1)
+BUILD      := build/epc_engine_resets
+DESIGN_JSON := resets/design.json
 else
 BUILD      := build/epc_engine
 endif
@@ -69,9 +74,9 @@ DESIGN_JSON ?= design.json
 DESIGN_KEY   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES   := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,files))
 RTL_INCLUDE := $(if $(wildcard $(DESIGN_JSON)),$(call DESIGN_KEY,inc))
-# Releases 3.0, 3.1 and 3.2 have their own functional constraints, with
-# clk_core at 666 ps.
-FUNC_SDC    := constraints/$(if $(filter 1,$(GRADE1500) $(LOW_POWER) $(SPARES)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc)
+# Releases 3.0 to 3.3 have their own functional constraints, with clk_core
+# at 666 ps; 3.3 adds two exceptions to those of 3.0.
+FUNC_SDC    := constraints/$(if $(filter 1,$(RESETS)),epc_engine_resets_func.sdc,$(if $(filter 1,$(GRADE1500) $(LOW_POWER) $(SPARES)),epc_engine_grade1500_func.sdc,epc_engine_func.sdc))
 SHIFT_SDC   := constraints/epc_engine_shift.sdc
 PORTS_SDC   := constraints/epc_engine_ports.sdc
 export RTL_FILES RTL_INCLUDE FUNC_SDC SHIFT_SDC
@@ -140,7 +145,9 @@ cts:       $(BUILD)/4_cts.def
 route:     $(BUILD)/5_route.def $(BUILD)/reports/5_route_check.txt
 
 # Release 3.2 makes no stage of its own up to the routed database, which its
-# insertion stage writes from 3.1's final one (spares/spares.mk).
+# insertion stage writes from 3.1's final one (spares/spares.mk). Release 3.3
+# synthesizes its sources, and its routed database is 3.2's final one with
+# the edits (resets/resets.mk).
 ifneq ($(SPARES),1)
 $(BUILD)/1_synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -150,7 +157,9 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	SYNTH_NETLIST=$@ SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(BUILD)/reports/synth \
 	  $(RUN) $(SYNTH_CMD) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
 	@grep -h "^cells\|^logic\|^registers\|^area" $(BUILD)/reports/synth/counts.rpt
+endif
 
+ifeq ($(filter 1,$(SPARES) $(RESETS)),)
 $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
 	$(call checksum,$(FLOORPLAN_INPUTS),$(PNR_SETTINGS))
 
@@ -190,7 +199,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.v &: $(BUILD)/5_route
 	$(RUN) $(call pnr_stage,flow/eco.tcl) > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 	@cat $(BUILD)/reports/5_route_summary.txt
 endif
-endif # SPARES
+endif # SPARES, RESETS
 
 $(BUILD)/reports/%_check.txt: $(BUILD)/%.def scripts/check_floorplan.tcl flow/config.tcl \
                               flow/epc_engine.pins $(BUMPS_CONFIG)
@@ -257,3 +266,4 @@ include lanes8/lanes8.mk
 include grade1500/grade1500.mk
 include low_power/low_power.mk
 include spares/spares.mk
+include resets/resets.mk

@@ -10,7 +10,7 @@ PYTHON_EXE  ?= python3
 
 # Sign-off configuration of the build: 1.0, 1.1 with ECO=1, 2.0 with
 # LANES8=1, 3.0 with GRADE1500=1, 3.1 with LOW_POWER=1, or 3.2 with SPARES=1.
-SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(if $(filter 1,$(LOW_POWER)),$(DESIGN_TOP)_low_power,$(if $(filter 1,$(SPARES)),$(DESIGN_TOP)_spares,$(DESIGN_TOP))))))
+SIGNOFF_NAME   := $(if $(filter 1,$(ECO)),$(DESIGN_TOP)_eco,$(if $(filter 1,$(LANES8)),$(DESIGN_TOP)_lanes8,$(if $(filter 1,$(GRADE1500)),$(DESIGN_TOP)_grade1500,$(if $(filter 1,$(LOW_POWER)),$(DESIGN_TOP)_low_power,$(if $(filter 1,$(SPARES)),$(DESIGN_TOP)_spares,$(if $(filter 1,$(RESETS)),$(DESIGN_TOP)_resets,$(DESIGN_TOP)))))))
 export SIGNOFF_NAME
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 OWN_LOGS       := build/signoff/$(SIGNOFF_NAME)_own
@@ -189,11 +189,14 @@ signoff: signoff-build
 	@$(MAKE) --no-print-directory LOW_POWER=1 signoff-build
 	@echo "=== release 3.2, 3.1 with spare cells for metal-only changes"
 	@$(MAKE) --no-print-directory SPARES=1 signoff-build
+	@echo "=== release 3.3, the reset and status mends on 3.2's spare cells"
+	@$(MAKE) --no-print-directory RESETS=1 signoff-build
 	@echo "=== the CI steps that only make signoff runs"
 	@CI_SET=signoff scripts/ci.sh
 
 # One build's sign-off: 1.0 by default, 1.1 with ECO=1, 2.0 with LANES8=1, 3.0
-# with GRADE1500=1, 3.1 with LOW_POWER=1, 3.2 with SPARES=1. The logs of the own checks go to
+# with GRADE1500=1, 3.1 with LOW_POWER=1, 3.2 with SPARES=1, 3.3 with
+# RESETS=1. The logs of the own checks go to
 # build/signoff/NAME_own.
 signoff-build: $(BUILD)/6_final.gds views
 	@mkdir -p $(OWN_LOGS)

@@ -124,6 +124,17 @@ step spares-bad-inputs   env SPARES_PROOF_GATE=1 tests/cases/spares_bad_inputs.s
 step spares-equivalence  make SPARES=1 equivalence
 
 # ----------------------------------------------------------------------------
+# Release 3.3, the reset and status mends on 3.2's spare cells
+# ----------------------------------------------------------------------------
+step resets-sources      make resets-sources
+step resets-function     signoff run signoff/epc_engine_resets.toml --only lock,design,bench \
+                           --out build/signoff/ci_resets_function -j 4
+step resets-assertions   make RESETS=1 check-reset-assertions
+step resets-on-3.2       make resets-on-3.2
+step resets-stage        make RESETS=1 final
+step resets-equivalence  make RESETS=1 equivalence
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
