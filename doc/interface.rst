@@ -81,7 +81,9 @@ stream takes at least two descriptors in every three cycles.
 
 The edge list of a tile is the run of descriptors up to and including the
 one with ``edge_tlast``. Lists are paired with tiles in order: the first
-list with the first tile, and so on. A tile without edges is sent as one
+list with the first tile, and so on. A list longer than 516 descriptors is
+taken only while its tile is walked, so a sender must not hold back a tile
+until its list is sent. A tile without edges is sent as one
 descriptor with bit 63 (``empty``) set and ``edge_tlast``.
 
 4 Result stream
@@ -91,8 +93,8 @@ Every site gives one record, in the order in which the sites were walked
 (descriptor order, then site index). A record leaves at a rising edge at
 which ``res_tvalid`` and ``res_tready`` are both high. ``res_tdata``,
 ``res_tlast`` and ``res_tvalid`` come from registers and hold while
-``res_tready`` is low. ``res_tlast`` marks the record of the last site of
-a list, or the single record of an empty tile.
+``res_tready`` is low. ``res_tlast`` marks the list's last record, the
+empty record where the list ends with an empty descriptor.
 
 In release 1.1 bit 63 of ``res_tdata``, ``edge_last``, marks the record
 that closes its descriptor: the record of the edge's last site, the site i
@@ -122,15 +124,23 @@ that is high in the cycle after the acknowledge is a new request.
 Writes change the register file only. A write to COMMIT (index 0x03)
 raises an update that carries the whole register file to the core. While
 an update is pending, every write, COMMIT included, is held without an
-acknowledge until the core has taken the update (about four cycles of
-``clk_cfg``). Reads are never held. The configuration in the core's shadow
+acknowledge until the core has taken the update (at most four ``clk_cfg``
+cycles after the write is seen, and a write raised at a register reset's
+release at most six cycles after it is raised). Reads are never held. A
+read, and a write that is not held, is acknowledged one cycle after it is
+seen; a request raised during a register reset's release is first seen at
+the third ``clk_cfg`` edge after it. The configuration in the core's shadow
 copy changes only when a list starts, so a tile is always walked with the
 configuration of one COMMIT.
 
 The status registers (STATUS, RECORDS, TILES, STALLS) are a copy that the
-core refreshes about every 12 ns. Every copy is a snapshot of the core's
+core refreshes about every 12 ns. With two flops each way, a copy is at
+most about seven ``clk_cfg`` cycles and three ``clk_core`` cycles old when
+its read is acknowledged (up to 28 ns was seen at 250 MHz,
+runs/resets_eco.rst). Every copy is a snapshot of the core's
 counters taken in one cycle, so a counter read never shows a torn value
-and RECORDS and TILES never step backwards outside a core reset.
+and RECORDS and TILES never step backwards outside a reset of either
+domain.
 
 6 Resets
 ========
@@ -168,9 +178,10 @@ register side's synchronizer releases, two ``clk_cfg`` edges after
 asserted, and a request seen in the first cycle after release is served as
 a new one. The registers return to their defaults and one update with the
 defaults is raised once any earlier transfer has been acknowledged. Writes
-after the release are held until the core has taken that update. STATUS
-reads with bit 0 (valid) clear and the counters read zero until a fresh
-copy arrives, about three cycles after the release. The core keeps
+after the release are held until the core has taken that update. Until a fresh
+copy arrives, about three cycles after the release, the copy's valid bit
+and flags are clear and the counters read zero, so STATUS reads
+0x00000000, or 0x00000002 with the core in reset. The core keeps
 running with its shadow configuration and takes the defaults at its next
 list start.
 

@@ -130,7 +130,9 @@ five banks.
 Each half is in one of four states: free, filling, ready or active. The
 loader fills a free half, a full half becomes ready, the site generator
 makes the oldest ready half active when it starts the matching edge list,
-and frees it once the last read of that list has returned. Only one half is
+and frees it once the last read of that list has returned. The loader
+fills half A first after a core reset, and with both halves free the one
+freed earlier. Only one half is
 active at a time, and the loader only writes a half that is not active, so
 a read and a write never meet in one macro.
 
@@ -241,8 +243,8 @@ wherever it stands.
 4.7 Result stream
 -----------------
 
-Records leave through a 16-entry FIFO. ``res_tlast`` is set on the record
-of the last site of the descriptor that carried ``edge_tlast``. The result
+Records leave through a 16-entry FIFO. ``res_tlast`` marks the list's last
+record, the empty record where the list ends with an empty descriptor. The result
 stream never stalls the pipeline behind the site generator.
 
 5 Edge fit
@@ -319,8 +321,11 @@ not at the next clock edge. No port accepts a transfer while the logic
 behind it is in reset.
 
 A core reset alone empties the pipeline, frees both halves, flushes the
-edge queue, drops ``res_tvalid``, clears the counters and the sticky
-``frame_error``, and keeps the configuration (section 6.2). The tile
+edge queue, drops ``res_tvalid`` and clears the counters and the sticky
+``frame_error``. A core reset keeps the register file and returns the
+core's staging and shadow copies to the defaults; the update raised at
+release reloads the staging copy within about four ``clk_cfg`` cycles,
+before a whole tile can load (section 6.2). The tile
 distributor must resume at beat 0 of a tile and the first descriptor of
 its list after a core reset, because the engine cannot tell where an
 interrupted tile or list would continue.
@@ -362,8 +367,9 @@ only after the last copy was acknowledged, with a publish toggle and an
 acknowledge toggle, each through a two-flop synchronizer. The data beside
 the toggle stays still until the acknowledge returns. A read returns the
 last copy without waiting. While ``core_in_reset`` is set, or after a
-register reset until a fresh copy arrives, the copy's valid bit is clear
-and the counters read zero.
+register reset until a fresh copy arrives, the copy's valid bit and flags
+are clear and the counters read zero, so STATUS reads 0x00000000, or
+0x00000002 with the core in reset.
 
 7 Registers
 ===========
@@ -379,10 +385,12 @@ Index     Name          Mode  Reset       Contents
 0x02      MIN_GRAD      RW    0x0800      [15:0] minimum peak magnitude m_p
 0x03      COMMIT        WO    -           any write raises an update
 0x04      STATUS        RO    0           [0] copy valid, [1] core in reset,
-                                          [2] list active, [3] frame_error,
-                                          [5:4] half A state, [7:6] half B
-                                          state (0 free, 1 filling, 2 ready,
-                                          3 active)
+                                          [2] list active, from the list
+                                          start (one cycle before its half
+                                          reads 3) until its half is freed,
+                                          [3] frame_error, [5:4] half A
+                                          state, [7:6] half B state (0 free,
+                                          1 filling, 2 ready, 3 active)
 0x05      RECORDS       RO    0           records accepted on the result
                                           stream
 0x06      TILES         RO    0           lists completed
