@@ -124,6 +124,29 @@ check-reset-lef-pins: scripts/check_lef_pins.py
 	python3 scripts/check_lef_pins.py $(GRADE_BUILD)/views/$(DESIGN_TOP).lef \
 	  $(RESETS_BUILD)/views/$(DESIGN_TOP).lef $(DESIGN_TOP)
 
+# The spare list for a later metal-only change: 3.2's spares less those
+# that the edits take, with 3.3's setup paths under the measurement's margin.
+.PHONY: resets-spare-list
+RESETS_SPARE_LIST := $(RESETS_BUILD)/views/$(DESIGN_TOP)_spare_list.csv
+resets-spare-list: $(RESETS_SPARE_LIST) doc/epc_engine_resets_spare_list.csv
+
+$(RESETS_BUILD)/spares/measure_3_3/tight.csv: $(RESETS_BUILD)/6_final.odb spares/measure.tcl
+	$(MAKE) --no-print-directory RESETS= SPARES=1 spares-measure MEASURE_DB=$(RESETS_BUILD)/6_final.odb \
+	  MEASURE_OUT=$(RESETS_BUILD)/spares/measure_3_3
+
+$(RESETS_BUILD)/spares/free_cells.csv: $(RESETS_START)/spares/spare_cells.csv resets/eco.csv
+	@mkdir -p $(dir $@)
+	grep -v -E '^($(subst $(space),|,$(RESETS_USED))),' $< > $@
+
+$(RESETS_SPARE_LIST): $(RESETS_BUILD)/spares/measure_3_3/tight.csv $(RESETS_BUILD)/spares/free_cells.csv spares/spare_list.py
+	@mkdir -p $(dir $@)
+	python3 spares/spare_list.py --cells $(RESETS_BUILD)/spares/free_cells.csv --tight $< --release 3.3 \
+	  --source "the final layout of release 3.3 ($(RESETS_BUILD)/6_final.odb)" --out $@
+
+# The committed copy of the spare list, the release's hand-off of it.
+doc/epc_engine_resets_spare_list.csv: $(RESETS_SPARE_LIST)
+	cp $< $@
+
 # The layout picture of 3.3, drawn as that of 3.2 is, with the spares that
 # the edits take marked and their clusters' grid points ringed.
 picture-resets: doc/epc_engine_resets_routed.png
