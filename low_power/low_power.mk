@@ -66,10 +66,12 @@ endif
 
 # The PIN sections of 3.1's LEF, signal and supply, equal 3.0's: pins,
 # order, direction, use and shapes (specification, section 20). Each
-# sub-make names both switches, since it inherits those of its caller.
+# sub-make names both switches, since it inherits those of its caller, and
+# 3.0's takes no clock gate bound from 3.1's environment, which would
+# otherwise reach 3.0's synthesis where 3.0 is not yet built.
 .PHONY: check-lef-pins check-assertions
 check-lef-pins: scripts/check_lef_pins.py
-	$(MAKE) --no-print-directory LOW_POWER= GRADE1500=1 views
+	env -u CLOCK_GATE_MAX_BITS $(MAKE) --no-print-directory LOW_POWER= GRADE1500=1 views
 	$(MAKE) --no-print-directory GRADE1500= LOW_POWER=1 views
 	python3 scripts/check_lef_pins.py $(GRADE_BUILD)/views/$(DESIGN_TOP).lef \
 	  $(LOW_POWER_BUILD)/views/$(DESIGN_TOP).lef $(DESIGN_TOP)

@@ -117,9 +117,10 @@ check-reset-assertions: $(RESETS_SRC)/applied
 	  BENCH_BUILD=build/signoff/$(DESIGN_TOP)_resets_assertions scripts/run_bench.sh
 
 # The PIN sections of 3.3's LEF, signal and supply, equal 3.0's. Each
-# sub-make names every release switch that it does not set.
+# sub-make names every release switch that it does not set, and 3.0's
+# takes no clock gate bound from this build's environment.
 check-reset-lef-pins: scripts/check_lef_pins.py
-	$(MAKE) --no-print-directory LOW_POWER= SPARES= RESETS= GRADE1500=1 views
+	env -u CLOCK_GATE_MAX_BITS $(MAKE) --no-print-directory LOW_POWER= SPARES= RESETS= GRADE1500=1 views
 	$(MAKE) --no-print-directory GRADE1500= LOW_POWER= SPARES= RESETS=1 views
 	python3 scripts/check_lef_pins.py $(GRADE_BUILD)/views/$(DESIGN_TOP).lef \
 	  $(RESETS_BUILD)/views/$(DESIGN_TOP).lef $(DESIGN_TOP)
