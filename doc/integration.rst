@@ -1063,3 +1063,73 @@ spare switches. The tie nets are new wires on M2 and M3 beside 3.1's, and
 their coupling is the only timing effect; the stage keeps every spare
 within 14 um of its grid point so that no tie net runs far (a first run
 that did not lost 2.7 ps on a lane path, runs/spares_stage.rst).
+
+14 Release 3.3
+==============
+
+Release 3.3 is release 3.2 with three mends at the reset and status ports
+(specification, section 22), made in the metal and via layers alone on
+3.2's spare cells. A chip that carries 3.2 (or 3.1, 3.0) takes 3.3's views
+in their place with no other change: ports, protocol, registers, records,
+the ID register (0x45504302), pipeline, latency, port budgets, outline,
+pins, pin order, bump map, grid, clock trees and scan chains are 3.2's,
+and the LEF PIN sections, signal and supply, equal 3.0's (``make RESETS=1
+check-reset-lef-pins``). The views are built in build/epc_engine_resets
+and carry the top and LEF macro ``epc_engine``. The figures below were
+read on the working build of 3.3 in its whole sign-off and in the flow's
+timing (runs/resets_eco.rst).
+
+14.1 What changes at the ports
+------------------------------
+
+- After a pulse of ``rst_core_n`` of any width, ``pix_tready``,
+  ``edge_tready`` and ``res_tvalid`` stay low until the third rising edge
+  of ``clk_core`` after the pin rises (interface notes, section 6.1).
+- A status read seen after ``rst_core_n`` falls returns 0x00000002 or
+  zero, from the first ``clk_cfg`` edge on.
+- The first status copy after a register reset is as recent as any other.
+
+14.2 Reset timing at the ports
+------------------------------
+
+The pin still reaches the three ports through one gate of its own, now
+followed by the new AND gate: at SS it takes 154 to 282 ps (``res_tvalid``
+282 ps, 3.2: 245 ps) against the reset's bound of 376 ps (306 ps for
+``res_tvalid``). The synchronized reset follows through the synchronizer's
+asynchronous clear, its bypass cell, a buffer and the new gate; the
+sign-off does not time that path, and with the clear arc timed it takes
+469 to 509 ps at SS. A top that asserts ``rst_core_n`` within a cycle of
+traffic should count on the ports showing the core's reset from the pin's
+fall plus that time and the port's output budget; from the pin's own gate
+they show it within the reset's bound, as in 3.2.
+
+The functional constraints of 3.3 (constraints/epc_engine_resets_func.sdc;
+the views' ``epc_engine_func.sdc`` holds both lines) source 3.0's and add ``set_disable_timing`` on the
+bypass cell's test input and ``set_false_path`` from the synchronizer's
+output to the three ports (specification, section 22.4); a top that times
+the block flat takes both.
+
+14.3 Port slacks and power
+--------------------------
+
+In the flow's timing at SS, the three ports keep +71.7 ps (``pix_tready``),
++67.2 ps (``edge_tready``) and +89.7 ps (``res_tvalid``) from their flops,
+against +99.2 and +86.3 ps for the readies in 3.2. In the sign-off the
+register skew on port paths is 13.5 ps, setup +18.3 ps and hold +12.5 ps
+(3.2: 13.5, +18.4, +12.5), power at TT 72.63 mW, as 3.2's to 0.01 mW, and
+the static drop 2.28% VDD (16.0 mV).
+
+14.4 Spares left for a later change
+-----------------------------------
+
+3.3 takes nine of 3.2's spares: ``spare_c35_buf4_0``, ``spare_c35_buf4_1``
+and ``spare_c36_buf4_0`` beside the core reset synchronizer,
+``spare_c71_and2_0``, ``spare_c29_and2_0`` and ``spare_c69_and2_0`` before
+the three ports' output buffers, and ``spare_c28_nand2_0``,
+``spare_c28_nand2_1`` and ``spare_c28_and2_0`` beside the register file.
+The spare list of 3.3 (``epc_engine_spare_list.csv`` in the views; the
+copy of the release is doc/epc_engine_resets_spare_list.csv) holds the
+other 1,773 with 3.3's setup paths under 40 ps near each. A change on 3.3
+follows section 13.1 with 3.3's final DEF as its ``[frozen]`` start; the
+low tie nets of clusters c28, c29, c35, c36, c69 and c71 still tie those
+clusters' other spares, and their wiring is 3.3's own.

@@ -152,7 +152,9 @@ When ``rst_core_n`` falls, ``pix_tready``, ``edge_tready`` and
 ``res_tvalid`` drop at once, not at the next clock edge, so no transfer is
 taken or offered in the cycle in which the reset asserts. The core's own
 synchronizer releases at the second rising edge of ``clk_core`` after
-``rst_core_n`` rises, and the readies rise at the third.
+``rst_core_n`` rises, and the readies rise at the third; until then the
+three stay low, also after a pulse of ``rst_core_n`` that spans no
+``clk_core`` edge.
 
 A core reset empties the pipeline, frees both halves, flushes the edge
 queue and the result FIFO, and clears RECORDS, TILES, STALLS and
@@ -162,7 +164,8 @@ descriptor of its list, and the receiver of the result stream must drop
 any partial list.
 
 At the register port, STATUS bit 1 (core in reset) is set at once. While it
-is set, STATUS reads 0x00000002, the counters read zero, and writes are
+is set, every read of STATUS seen after the fall reads 0x00000002, the
+counters read zero, and writes are
 acknowledged one cycle after they are seen, a held write included. The bit
 clears two ``clk_cfg`` edges after ``rst_core_n`` rises. One update then
 carries everything written before or during the reset, further writes are
@@ -181,7 +184,9 @@ defaults is raised once any earlier transfer has been acknowledged. Writes
 after the release are held until the core has taken that update. Until a fresh
 copy arrives, about three cycles after the release, the copy's valid bit
 and flags are clear and the counters read zero, so STATUS reads
-0x00000000, or 0x00000002 with the core in reset. The core keeps
+0x00000000, or 0x00000002 with the core in reset. The copies that arrive
+during the reset are dropped, so the first one after it is as recent as
+any other. The core keeps
 running with its shadow configuration and takes the defaults at its next
 list start.
 
@@ -304,3 +309,13 @@ changes: ports, protocol, registers, records, the ID register
 (0x45504302), the stream timing, 2,273 workload cycles and the latency of
 21 cycles are 3.1's. A later metal-only change made on 3.2 would change
 the ID register only if its RTL change says so.
+
+Release 3.3 is release 3.2 with three mends at the reset and status
+ports, made on its spare cells (specification, section 22): the stream
+readies and ``res_tvalid`` stay low until the third ``clk_core`` edge after
+any core reset, a short pulse included (section 6.1); every status read
+seen after ``rst_core_n`` falls reads 0x00000002 and zero counters (section
+6.1); and the first status copy after a register reset is as recent as
+any (section 6.2). Everything else at the ports is 3.2's: protocol,
+registers, records, the ID register (0x45504302), the stream timing,
+2,273 workload cycles and the latency of 21 cycles.

@@ -317,8 +317,10 @@ its domain's reset is asserted.
 
 ``pix_tready``, ``edge_tready`` and ``res_tvalid`` are forced low by
 ``rst_core_n`` as soon as it is asserted, and ``cfg_ack`` by ``rst_cfg_n``,
-not at the next clock edge. No port accepts a transfer while the logic
-behind it is in reset.
+not at the next clock edge, and each is held low by its domain's
+synchronized reset until that releases, so a pulse of the pin that spans no
+clock edge leaves them low as well. No port accepts a transfer while the
+logic behind it is in reset.
 
 A core reset alone empties the pipeline, frees both halves, flushes the
 edge queue, drops ``res_tvalid`` and clears the counters and the sticky
@@ -365,11 +367,16 @@ configuration that was committed or written before or during its reset.
 The core publishes a status copy (STATUS flags and the three counters)
 only after the last copy was acknowledged, with a publish toggle and an
 acknowledge toggle, each through a two-flop synchronizer. The data beside
-the toggle stays still until the acknowledge returns. A read returns the
+the toggle stays still until the acknowledge returns. The register side
+acknowledges every copy as it arrives, in its own reset too, where its copy
+registers stay clear and the copy is dropped, so the first copy that it
+takes after a register reset is as recent as any other. A read returns the
 last copy without waiting. While ``core_in_reset`` is set, or after a
 register reset until a fresh copy arrives, the copy's valid bit and flags
 are clear and the counters read zero, so STATUS reads 0x00000000, or
-0x00000002 with the core in reset.
+0x00000002 with the core in reset; the read multiplexer hides the copy as
+soon as ``core_in_reset`` rises, ahead of the copy registers, which clear
+at the next ``clk_cfg`` edge.
 
 7 Registers
 ===========
@@ -583,8 +590,10 @@ cycles and the divide one quotient bit a stage.
 
 An input has 714 - 290 - 21 = about 400 ps from pin to flop, and every
 stream input goes straight into a flop. Every output with a budget comes
-from a flop, and the stream readies and ``res_tvalid`` pass one AND gate
-with the reset pin.
+from a flop, and the stream readies and ``res_tvalid`` pass one gate with
+the reset pin and one with the core's synchronized reset (section 6.1),
+whose paths from the synchronizer to the ports are false paths (section
+22.4).
 
 The block keeps 15 ps of setup slack at the slow corner and 10 ps of hold
 slack at the fast corner at sign-off, over the uncertainty above. The
@@ -953,10 +962,10 @@ Synthesis reads constraints of its own beside the functional ones
 do not read. A routed trial of 2.0's RTL at 666 ps (runs/grade1500_trial.rst)
 left 1,901 endpoints in 132 register groups under 63 ps of slack and its
 worst group at +6.6 ps: synthesis had judged the clock missed by 60 ps
-only because of the core reset's one-gate paths to the stream ready
+only because of the reset pin's one-gate paths to the stream ready
 outputs, to which it adds the clock tree's depth, and it had built the
 register paths just fast enough for ideal clocks. The synthesis-only
-file therefore leaves those reset paths out and times with a late derate
+file therefore leaves the reset pin's paths to those ports out and times with a late derate
 of 10% in place of 5%. The block's margins stay 15 ps of setup at SS and
 10 ps of hold at FF.
 
@@ -1287,3 +1296,126 @@ a spare output joined to a logic net and on a missing cluster, and the
 proofs stopping at their gate on the joined output. The flow's scan and
 clock checks (``check_floorplan.tcl``, ``check_scan.sh``) take the spares
 from the spare list and say so in their output.
+
+22 Release 3.3: reset and status mends on the spare cells
+=========================================================
+
+22.1 What changes
+-----------------
+
+Release 3.3 is release 3.2 with three mends at the reset and status
+ports (sections 6.1 and 6.3), made in the metal and via layers alone from
+3.2's spare cells. Registers, records, the ID (0x45504302), ``clk_core``
+at 666 ps, the workload's 2,273 cycles, the latency of 21 cycles, outline,
+pins, pin order, bump map and grid are 3.2's. ``make RESETS=1`` builds it
+in ``build/epc_engine_resets`` from 3.2's final database, which a sub-make
+builds in 3.2's own folder. Its sources are 3.1's copy with the mends
+(resets/rtl/) and the bench's reset tests (resets/bench/) patched in;
+they are synthesized as 3.1's are, for the proofs and the sign-off's
+netlist checks, while the layout keeps 3.1's cells. Its sign-off
+configuration (signoff/epc_engine_resets.toml) includes the locked
+signoff/epc_engine_resets.limits.toml, its own settings file (3.0's with
+mode func bound to constraints/epc_engine_resets_func.sdc) and 3.0's
+bumps.
+
+Up to 3.2 the three units behind the stream ports gate ``pix_tready``,
+``edge_tready`` and ``res_tvalid`` with the reset pin alone, the status
+reads take the bridge's copy as it stands at the edge that sees them, and
+the register side acknowledges a status copy only out of its own reset.
+
+22.2 The mends
+--------------
+
+================================  ==========================================  ==========================================
+Rule                              Cause up to 3.2                             Mend
+================================  ==========================================  ==========================================
+No transfer while the logic       a pin pulse that spans no ``clk_core``      ``ready_q & rst_n & rst_async_n`` in the
+behind a port is in reset (6.1)   edge clears the synchronizer at once, but   loader and the edge queue,
+                                  the readies and ``res_tvalid`` are 1 again  ``head_valid_q & rst_n & rst_async_n`` in
+                                  at the next edge, where the units are       the result packer: the synchronized reset
+                                  still in reset                              holds them low to the third edge
+Status reads in a core reset      ``core_in_reset`` rises with the pin, the   the read multiplexer shows the copy's
+read 0x00000002 and zero (6.1)    copy is cleared at the next ``clk_cfg``     valid bit, flags and counters only while
+                                  edge, and a read seen at that edge mixes    ``core_in_reset`` is clear
+                                  both
+The first copy after a register   the register side acknowledges no copy in   the register side acknowledges every copy
+reset is as recent as any (6.3)   its reset, so the core holds the copy       as it arrives, in its reset too, where the
+                                  published before it, as old as the reset    copy registers stay clear and drop it
+                                  is long
+================================  ==========================================  ==========================================
+
+Each mend is a term of the RTL (resets/rtl/status_and_readies.patch). No
+register is added and no other behaviour at the ports changes. The status
+copy is still taken only after its toggle has crossed and held by the core
+until the acknowledge returns, so it is never torn.
+
+22.3 Edits on the spares
+------------------------
+
+The edits are rows of resets/eco.csv, each connecting one pin to a net,
+which ``resets/eco.tcl`` applies to 3.2's final database. They take nine
+spares of four clusters near the ports and of two beside the core reset
+synchronizer:
+
+===================================  ============================================================
+Mend                                 Cells
+===================================  ============================================================
+Readies and ``res_tvalid``           three ``BUFx4`` beside the synchronizer's bypass cell, each
+                                     driving one ``AND2x2`` in front of its port's output buffer,
+                                     whose other input is the old gate's output
+Status reads in a core reset         a ``NAND2x1`` of the read term and ``core_rst_cfg_n`` in
+                                     place of the inverted read term on the selects of STATUS
+                                     (valid bit and flags), RECORDS, TILES and STALLS; a second
+                                     ``NAND2x1`` on the gates of bit 1, which read the three
+                                     counters through an address term of their own
+Acknowledge in a register reset      an ``AND2x2`` of the synchronized publish toggle and
+                                     ``core_rst_cfg_n`` as the acknowledge's data, in place of
+                                     the gate that held it in a register reset
+===================================  ============================================================
+
+No cell is added, moved, removed or resized. The edits touch 27 nets: 9
+new ones, the low tie nets of the six clusters, and 12 nets of 3.2 that
+gain or lose a pin, two of which are left with a driver alone. Those 27
+are routed on M2 to M7 in a scratch session from the edits' DEF
+(``resets/route.tcl``) in which every other net keeps its wiring as
+special wiring, and spliced into that DEF (``resets/splice.py``), which
+fails unless each of 3.2's other 70,126 nets reappears word for word.
+3.2's load step makes the routed database and 1.0's final stage the final
+one. The sign-off's frozen check holds placement, cells, clock tree, pins
+and the wiring on M8 and M9 to 3.2's final DEF; M1 changes by the vias
+onto the pins that the edits connect.
+
+22.4 Timing
+-----------
+
+The synchronized reset reaches the three ports through the synchronizer's
+bypass cell, a buffer, the new AND gate and the output buffer. Two paths
+through them are not paths of mode func, and the constraints of 3.3 name
+them:
+
+- the pin through the bypass cell's test input, which passes only with
+  ``test_mode`` high (``set_disable_timing`` on that arc);
+- the synchronizer's output launched at a ``clk_core`` edge: it rises
+  there only while the readies and the head's valid are held low by the
+  same reset, and it falls only through the synchronizer's clear
+  (``set_false_path`` to the three ports). Each unit asserts the first
+  fact in the RTL (``reset_rise_ready_low``, ``reset_rise_valid_low``),
+  in every bench run of the four-state simulator.
+
+The pin's own gate keeps its bound of one period less the output budget.
+The path through the synchronizer's clear is not timed by the sign-off,
+whose timer leaves clear arcs out; with them timed (runs/resets_eco.rst)
+the synchronized reset reaches the ports 470 to 509 ps after the pin
+falls at the slow corner, against 154 to 282 ps for the pin's own gate
+(integration notes, section 14).
+
+22.5 Proofs, tests and checks
+-----------------------------
+
+The project's proofs take copies of the routed netlist without the
+spares that the edits leave unused: the RTL proof against 3.3's sources,
+and the paired proof against 3.3's own synthesized netlist. The bench
+copy adds three tests, each failing on 3.2's RTL and passing on 3.3's
+(test plan, section 18). ``check-reset-assertions`` runs every bench run
+in the four-state simulator with the RTL's assertions, and
+``check-reset-lef-pins`` holds 3.3's LEF pins to 3.0's.

@@ -853,3 +853,87 @@ The project's own checks of 3.2:
   on the pin order of the first build.
 
 No test was added: the bench is locked, and 3.2 changes no function.
+
+18 Release 3.3
+==============
+
+Release 3.3 is judged by its own design description
+(``resets/design.json``), which names the sources of 3.3's copy: 3.1's
+with resets/rtl/status_and_readies.patch and resets/bench/reset_tests.patch
+over them. The frozen bench stays as it is; the patch of its copy adds
+three tests and a plusarg, ``+then=NAME[,NAME...]``, that runs further
+tests after a run's own one, each after a core and a register reset, so
+that the run list keeps the sign-off's twelve:
+
+========================  ========================================  ==============================================
+Test (run)                Drives                                    Checks
+========================  ========================================  ==============================================
+``core_reset_pulse``      a tile walking with a record held, the    ``pix_tready``, ``edge_tready`` and
+(``core_reset``, seed     other half free and the queue open;       ``res_tvalid`` low 10 ps after the fall, just
+18)                       five pulses of ``rst_core_n`` 0.160 to    after the rise and before each edge to the
+                          0.210 ns after an edge and 0.126 to       third after the rise; no beat, descriptor or
+                          0.153 ns wide, in a cycle in which all    record at such an edge; records and idle
+                          six handshake signals are high for the    status after each pulse (the monitor runs in
+                          next edge                                 every test)
+``status_in_core_reset``  eight rounds, STATUS, RECORDS, TILES and  the timed read and the four reads after it
+(``core_reset``)          STALLS each read with a list running and  return 0x00000002 and zero, where a read just
+                          idle, the read first seen 0.7 to 3.2 ns   before showed a live copy
+                          after ``rst_core_n`` falls
+``long_cfg_reset``        one tile with 4,000 empty descriptors,    the first valid RECORDS at least the records
+(``cfg_reset``, seed 19)  ``res_tready`` high; ``rst_cfg_n`` low    that had left 7 ``clk_cfg`` + 3 ``clk_core``
+                          for 100 cycles after 200 records, then    cycles (30.0 ns) before its acknowledge
+                          RECORDS read back to back                 (interface notes, section 5)
+========================  ========================================  ==============================================
+
+Before and after the mend (runs/resets_eco.rst; ``make resets-on-3.2``
+repeats the first column):
+
+========================  =============================================  =================================
+Test                      On 3.2's RTL                                   On 3.3's RTL
+========================  =============================================  =================================
+``core_reset_pulse``      fails, 16 errors: the three at 1 just after    passes, both simulators
+                          the rise with the core in reset, a beat, a
+                          descriptor and a record taken at the next
+                          edge
+``status_in_core_reset``  fails, 8 errors: STATUS 0x000000c7 (a list     passes, both simulators
+                          running) and 0x00000003 (idle), the counters
+                          with their old counts
+``long_cfg_reset``        fails: RECORDS 231 22.8 ns after the release   passes: 844 against 835
+                          where 823 records had left 30.0 ns before      (Verilator), 862 against 853
+                          its acknowledge                                (four-state)
+========================  =============================================  =================================
+
+The earlier test of each combined run behaves as in 3.2: the same records,
+pass-through cycles, status reads and SRAM edges as the test run alone, in
+both simulators. ``+then`` fails a run on an unknown or empty name.
+
+In the whole sign-off of 3.3 on the working build (runs/resets_eco.rst,
+section 5):
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Bench                  16 of 16 items: the 12 runs with ``BENCH PASS``, 2,273
+                       workload cycles, 77.61%
+Coverage               lines 899 of 903 (99.56%), branches 470 of 478 (98.33%)
+Mutants                26 of 30 and 19 of 20 caught; the survivors are 3.1's
+                       1, 7, 20 and 29
+Gate-level bench       24 of 24 items, synthesized and final netlists
+Equivalence            the final netlist against 3.3's synthesized one, 6 of 6
+RTL proof              7 of 7 items; 88 of 40,667 compare points rest on
+                       20,000 random cycles, as in 3.1 and 3.2
+=====================  ==========================================================
+
+The project's own checks of 3.3 add to those of every release:
+
+- ``check-reset-assertions`` runs the twelve runs in the four-state
+  simulator with the RTL's assertions, among them the units'
+  ``reset_rise_ready_low`` and ``reset_rise_valid_low``, which back the
+  false path of 3.3's constraints. With the loader's ready kept at 1
+  through the reset, the ``core_reset`` run failed on the loader's
+  assertion (``tests/cases/resets_on_3_2.sh``, CI step ``resets-on-3.2``).
+- ``equivalence`` proves copies of the routed netlist without the unused
+  spares against the RTL (registers free) and against 3.3's synthesized
+  netlist (register by register); on the first edits, which missed the
+  gates of bit 1 of the read data, both answered NOT-EQUIVALENT.
+- ``check-reset-lef-pins`` compares 3.3's LEF PIN sections with 3.0's.

@@ -54,6 +54,10 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.2-run2          2026-12-24  \-       8      final  \-      +14.9   0.0     +12.9  \-        \-   \-
 3.2-run6          2026-12-24  f2c638d  8      final  \-      +17.4   0.0     +12.9  \-        0    \-
 3.2-signoff       2026-12-24  f2c638d  8      final  68,976  +18.4   0.0     +12.5  0         0    10,670.0
+3.3-run1          2026-12-24  \-       8      final  \-      -58.5   -87.0   +12.9  \-        0    \-
+3.3-run2          2026-12-24  \-       8      final  \-      +17.4   0.0     +12.9  \-        0    \-
+3.3-run3          2026-12-24  259b5f5  8      final  \-      +17.4   0.0     +12.9  \-        0    \-
+3.3-signoff       2026-12-24  259b5f5  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -130,6 +134,11 @@ Record                        Runs
 ``spares_stage.rst``          3.2-run2, 3.2-run6 and the other runs of 3.2's
                               insertion stage, the spare set, and
                               3.2-signoff with its record run
+``release_3_2.rst``           the release runs of 3.2
+``resets_eco.rst``            3.3-run1 to 3.3-run3: 3.3's edits on 3.2's
+                              spares, port timing, tests, and 3.3-signoff
+                              with its record run
+``release_3_3.rst``           the release run of 3.3
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
@@ -160,3 +169,10 @@ The 3.2 rows are 3.2's insertion stage on 3.1's final database
 points, run 6 as committed in f2c638d; their slacks are the flow's final
 report (one session, both corners). 3.2-signoff is the whole sign-off of
 run 6's layout on the working build.
+
+The 3.3 rows are 3.3's edits on 3.2's final database
+(runs/resets_eco.rst): run 1 without the two exceptions of 3.3's
+constraints (its WNS and TNS are those of the two ports), run 2 with them
+and without the gates of bit 1, run 3 as committed in 259b5f5; their
+slacks are the flow's report on the routed database. 3.3-signoff is the whole sign-off of run 3's layout on
+the working build.

@@ -106,3 +106,24 @@ the spares. Two dry runs of ``.ci/run`` on fresh clones, empty HOME, cores
 No step moved to ``make signoff`` for 3.2: the whole spare check (reach)
 fails and is listed open, so it runs among 3.2's own checks in ``make
 signoff`` alone, and CI runs its connection part.
+
+4 Release 3.3's steps
+=====================
+
+3.3 adds six steps: its sources, its lock, design and bench checks
+(``resets-function``, whose bench runs hold the three reset tests), the
+bench in the four-state simulator with the RTL's assertions, its reset
+tests against 3.2's RTL with the loader's assertion on a spoiled copy
+(``resets-on-3.2``), its edits and routing from 3.2's final database
+(``resets-stage``: 3.3's synthesis, the edits, the routing of the touched
+nets, the splice and 3.3's final stage) and its proofs. A dry run of
+``.ci/run`` on a fresh clone of 7c1f149, empty HOME, cores 0 to 6, beside
+3.3's first whole sign-off: 38 passed, 0 failed, 2,949 s (49 minutes). Its
+3.3 steps took 713 s: ``resets-sources`` 0, ``resets-function`` 307,
+``resets-assertions`` 9, ``resets-on-3.2`` 225, ``resets-stage`` 90,
+``resets-equivalence`` 82. Beside the sign-off the other steps ran slower
+than on 68e53e4 (``function`` 288, ``early`` 247, ``spares-stage`` 417
+against 274, about 200 and 367 s). Not timed alone: CI's landing run of
+3.2 took 1,762 s, so with these steps a run alone would take about 41
+minutes by estimate, over the aim of 30 and far inside the 180 allowed. No step moved
+to ``make signoff``: each of 3.3's steps judges its mends.
