@@ -74,6 +74,21 @@ epc_engine_low_power,setup_slack_ns,0.017615
 epc_engine_low_power,synth_cells,52878
 epc_engine_low_power,timed_endpoints,56005
 epc_engine_low_power,wire_length_um,733421
+epc_engine_resets,bench_cycles,2273
+epc_engine_resets,bench_sustained_pct,77.61
+epc_engine_resets,cell_area_um2,10670
+epc_engine_resets,core_area_um2,37294.5
+epc_engine_resets,die_area_um2,38323.2
+epc_engine_resets,excepted_endpoints,4493
+epc_engine_resets,exceptions,20
+epc_engine_resets,hold_slack_ns,0.012455
+epc_engine_resets,max_delays_ns,14.666
+epc_engine_resets,period_ns,0.666
+epc_engine_resets,power_mw,72.6337
+epc_engine_resets,setup_slack_ns,0.018335
+epc_engine_resets,synth_cells,52600
+epc_engine_resets,timed_endpoints,56007
+epc_engine_resets,wire_length_um,736035
 epc_engine_spares,bench_cycles,2273
 epc_engine_spares,bench_sustained_pct,77.61
 epc_engine_spares,cell_area_um2,10670
