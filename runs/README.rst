@@ -58,6 +58,7 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.3-run2          2026-12-24  \-       8      final  \-      +17.4   0.0     +12.9  \-        0    \-
 3.3-run3          2026-12-24  259b5f5  8      final  \-      +17.4   0.0     +12.9  \-        0    \-
 3.3-signoff       2026-12-24  259b5f5  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
+3.3-release       2026-12-25  5475387  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -175,4 +176,5 @@ The 3.3 rows are 3.3's edits on 3.2's final database
 constraints (its WNS and TNS are those of the two ports), run 2 with them
 and without the gates of bit 1, run 3 as committed in 259b5f5; their
 slacks are the flow's report on the routed database. 3.3-signoff is the whole sign-off of run 3's layout on
-the working build.
+the working build, and 3.3-release the release run on a clean checkout of
+5475387 (runs/release_3_3.rst), whose final DEF is the same.

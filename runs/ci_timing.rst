@@ -125,5 +125,7 @@ nets, the splice and 3.3's final stage) and its proofs. A dry run of
 than on 68e53e4 (``function`` 288, ``early`` 247, ``spares-stage`` 417
 against 274, about 200 and 367 s). Not timed alone: CI's landing run of
 3.2 took 1,762 s, so with these steps a run alone would take about 41
-minutes by estimate, over the aim of 30 and far inside the 180 allowed. No step moved
-to ``make signoff``: each of 3.3's steps judges its mends.
+minutes by estimate, over the aim of 30 and far inside the 180 allowed. A second dry run, of
+5475387 (the release commit) beside its release run, also gave 38 passed,
+0 failed in 2,949 s, its 3.3 steps 765 s. No step moved to ``make
+signoff``: each of 3.3's steps judges its mends.

@@ -1,12 +1,46 @@
 .. ============================================================================
-.. verdict.rst: verdict of the last whole sign-off run
+.. verdict.rst: verdicts of the last release runs
 .. ============================================================================
 
 =======================
-Sign-off verdict
+Sign-off verdicts
 =======================
 
-These lines close the release run of 3.1, ``make signoff
+These lines close the release run of 3.3, ``make RESETS=1 signoff-build
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` on a fresh clone of commit
+5475387 (runs/release_3_3.rst), after ``make RESETS=1 final gds views
+resets-spare-list`` had rebuilt 3.1, 3.2 and 3.3 from a clean build folder:
+3.3's whole sign-off with the release bars and the project's own checks.
+
+::
+
+  PASS  frozen       17 of 17 items passed, 194 s
+  PASS  exceptions   3 of 3 items passed, 1714 s
+  PASS  bench        16 of 16 items passed, 1635 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_cycles=2273 bench_sustained_pct=77.61 synth_cells=52600
+      die_area_um2=38323 core_area_um2=37294 cell_area_um2=10670
+      wire_length_um=7.3604e+05 power_mw=72.634 period_ns=0.666
+      setup_slack_ns=0.018335 hold_slack_ns=0.012455 timed_endpoints=56007
+      exceptions=20 excepted_endpoints=4493 max_delays_ns=14.666
+  SIGNOFF PASS epc_engine_resets: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  PASS  check-final
+  PASS  check-slvt
+  PASS  check-outline
+  PASS  check-pass-through
+  PASS  check-taps
+  PASS  check-route
+  PASS  equivalence
+  PASS  check-scan
+  PASS  check-xstate
+  PASS  check-latency
+  PASS  check-views
+  PASS  check-reset-assertions
+  PASS  check-reset-lef-pins
+
+The last run over every release, ``make signoff``, is that of 3.1. These lines close the release run of 3.1, ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` on a fresh clone of commit
 2a276aa (runs/release_3_1.rst). It rebuilt releases 1.0, 1.1, 2.0, 3.0 and
 3.1 from a clean checkout and ran each one's whole sign-off with the
