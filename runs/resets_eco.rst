@@ -110,7 +110,9 @@ The three reset tests of the bench copy (test plan, section 18) failed on
 3.2's RTL and passed on 3.3's in both simulators; in a copy of the bench
 that printed the age of each status copy at its read's acknowledge, the
 largest in normal running was 28.0 ns over about 300 reads, and the first
-copy after a register reset of 100 cycles 19 to 24 ns old (3.2: 420 ns).
+copy after a register reset of 100 cycles 19 to 24 ns old; on 3.2's RTL
+that copy showed 231 records where 823 had left 30 ns before its
+acknowledge.
 
 The loader's assertion on the reset's rise (``reset_rise_ready_low``) was
 seen to fail: with the loader's ready kept at 1 through the reset, the
