@@ -128,8 +128,9 @@ acknowledge until the core has taken the update (at most four ``clk_cfg``
 cycles after the write is seen, and a write raised at a register reset's
 release at most six cycles after it is raised). Reads are never held. A
 read, and a write that is not held, is acknowledged one cycle after it is
-seen; a request raised during a register reset's release is first seen at
-the third ``clk_cfg`` edge after it. The configuration in the core's shadow
+seen; a request raised after ``rst_cfg_n`` rises and before the register
+side's synchronizer releases is first seen at the third ``clk_cfg`` edge
+after the rise. The configuration in the core's shadow
 copy changes only when a list starts, so a tile is always walked with the
 configuration of one COMMIT.
 
