@@ -140,6 +140,20 @@ report-power: scripts/report_power_corners.tcl $(BUILD)/6_final.odb $(BUILD)/6_f
 	  [ $$status -eq 0 ] && grep -q "^POWER PASS" $(POWER_OUT)/6_final_power_$$corner.log || exit 1; \
 	done
 
+# The reset pins' paths to the ports that they gate at SS, TT and FF, one
+# corner a session, with the synchronizers' clear arcs timed: the shortest
+# pulse of each pin after which those ports stay low (reports/reset_pulse_*).
+.PHONY: report-reset-pulse
+report-reset-pulse: scripts/report_reset_pulse.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/logs
+	@for corner in slow typical fast; do \
+	  RESET_CORNER=$$corner RESET_SPEF=$(BUILD)/6_final.spef $(RUN) $(PNR_CMD) scripts/report_reset_pulse.tcl \
+	    > $(BUILD)/logs/reset_pulse_$$corner.log 2>&1; status=$$?; \
+	  grep "^FAIL" $(BUILD)/logs/reset_pulse_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^reset_pulse: wrote" $(BUILD)/logs/reset_pulse_$$corner.log || exit 1; \
+	  cat $(BUILD)/reports/reset_pulse_$$corner.txt; \
+	done
+
 # The hand-off set read back as the integrator reads it: the LEF against the
 # die and the pin order file, each Liberty with the LEF, and the SS and FF
 # models against the netlist and SPEF. The views are read as they stand and
