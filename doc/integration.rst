@@ -1082,9 +1082,10 @@ timing (runs/resets_eco.rst).
 14.1 What changes at the ports
 ------------------------------
 
-- After a pulse of ``rst_core_n`` of any width, ``pix_tready``,
+- After a pulse of ``rst_core_n`` of at least 500 ps (interface notes,
+  section 6.1), one that spans no clock edge included, ``pix_tready``,
   ``edge_tready`` and ``res_tvalid`` stay low until the third rising edge
-  of ``clk_core`` after the pin rises (interface notes, section 6.1).
+  of ``clk_core`` after the pin rises.
 - A status read seen after ``rst_core_n`` falls returns 0x00000002 or
   zero, from the first ``clk_cfg`` edge on.
 - The first status copy after a register reset is as recent as any other.
@@ -1093,15 +1094,30 @@ timing (runs/resets_eco.rst).
 ------------------------------
 
 The pin still reaches the three ports through one gate of its own, now
-followed by the new AND gate: at SS it takes 154 to 282 ps (``res_tvalid``
-282 ps, 3.2: 245 ps) against the reset's bound of 376 ps (306 ps for
-``res_tvalid``). The synchronized reset follows through the synchronizer's
-asynchronous clear, its bypass cell, a buffer and the new gate; the
-sign-off does not time that path, and with the clear arc timed it takes
-469 to 509 ps at SS. A top that asserts ``rst_core_n`` within a cycle of
-traffic should count on the ports showing the core's reset from the pin's
-fall plus that time and the port's output budget; from the pin's own gate
-they show it within the reset's bound, as in 3.2.
+followed by the new AND gate, within the reset's bound of 376 ps (306 ps
+for ``res_tvalid``) at every corner; at SS ``res_tvalid`` takes 283 ps
+(3.2: 245 ps). The synchronized reset follows through the synchronizer's
+asynchronous clear, its bypass cell, a buffer and the new gate. The
+sign-off does not time that path; ``make RESETS=1 report-reset-pulse``
+times it with the clear arcs at each corner (runs/reset_pulse.rst), in ps
+from the pin's edge:
+
+=================  ============  =============  ======================  ======================
+Port               gate fall,    gate rise,     synchronized reset's    shortest pulse,
+                   SS, latest    SS, earliest   fall, SS / TT / FF      SS / TT / FF
+=================  ============  =============  ======================  ======================
+``pix_tready``     181.1         142.9          471.6 / 351.1 / 281.8   328.6 / 245.9 / 198.3
+``edge_tready``    156.9         130.5          508.8 / 379.8 / 304.6   378.4 / 288.0 / 235.2
+``res_tvalid``     282.7         231.1          469.3 / 351.2 / 284.0   238.2 / 177.9 / 144.1
+=================  ============  =============  ======================  ======================
+
+After a pulse shorter than the last column, the pin's own gate lets a
+port rise again before the synchronized reset holds it, inside the port's
+budget before the next edge, at which the logic behind it resets. So
+``rst_core_n`` must stay low for at least 500 ps each time it falls
+(interface notes, section 6.1); a reset generator clocked by ``clk_core``
+that holds it low for one cycle or more does. ``rst_cfg_n`` needs no
+shortest pulse (interface notes, section 6.2).
 
 The functional constraints of 3.3 (constraints/epc_engine_resets_func.sdc;
 the views' ``epc_engine_func.sdc`` holds both lines) source 3.0's and add ``set_disable_timing`` on the

@@ -151,11 +151,16 @@ domain.
 
 When ``rst_core_n`` falls, ``pix_tready``, ``edge_tready`` and
 ``res_tvalid`` drop at once, not at the next clock edge, so no transfer is
-taken or offered in the cycle in which the reset asserts. The core's own
-synchronizer releases at the second rising edge of ``clk_core`` after
-``rst_core_n`` rises, and the readies rise at the third; until then the
-three stay low, also after a pulse of ``rst_core_n`` that spans no
-``clk_core`` edge.
+taken or offered in the cycle in which the reset asserts.
+``rst_core_n`` must stay low for at least 500 ps each time it falls. The
+core's own synchronizer releases at the second rising edge of ``clk_core``
+after ``rst_core_n`` rises, and the readies rise at the third; until then
+the three stay low, also after a pulse that spans no ``clk_core`` edge.
+After a shorter pulse the pin's own gate can let them rise again before
+the core's synchronized reset, which reaches them through its
+synchronizer's clear, holds them low, and a transfer can then be made at
+an edge at which the logic behind them resets (integration notes, section
+14.2).
 
 A core reset empties the pipeline, frees both halves, flushes the edge
 queue and the result FIFO, and clears RECORDS, TILES, STALLS and
@@ -178,8 +183,12 @@ about three cycles later.
 
 When ``rst_cfg_n`` falls, ``cfg_ack`` drops at once. It stays low until the
 register side's synchronizer releases, two ``clk_cfg`` edges after
-``rst_cfg_n`` rises. ``cfg_req`` must be low while ``rst_cfg_n`` is
-asserted, and a request seen in the first cycle after release is served as
+``rst_cfg_n`` rises, at every ``clk_cfg`` edge after a pulse of any width:
+after one shorter than about 0.8 ns it can rise for a moment between two
+edges, until the register side's synchronized reset holds it low again,
+within 977 ps of the fall at SS and before the next edge's budget of
+1,600 ps opens (runs/reset_pulse.rst). ``cfg_req`` must be low while
+``rst_cfg_n`` is asserted, and a request seen in the first cycle after release is served as
 a new one. The registers return to their defaults and one update with the
 defaults is raised once any earlier transfer has been acknowledged. Writes
 after the release are held until the core has taken that update. Until a fresh
@@ -314,7 +323,8 @@ the ID register only if its RTL change says so.
 Release 3.3 is release 3.2 with three mends at the reset and status
 ports, made on its spare cells (specification, section 22): the stream
 readies and ``res_tvalid`` stay low until the third ``clk_core`` edge after
-any core reset, a short pulse included (section 6.1); every status read
+any core reset of at least 500 ps, a pulse that spans no edge included
+(section 6.1); every status read
 seen after ``rst_core_n`` falls reads 0x00000002 and zero counters (section
 6.1); and the first status copy after a register reset is as recent as
 any (section 6.2). Everything else at the ports is 3.2's: protocol,

@@ -318,9 +318,10 @@ its domain's reset is asserted.
 ``pix_tready``, ``edge_tready`` and ``res_tvalid`` are forced low by
 ``rst_core_n`` as soon as it is asserted, and ``cfg_ack`` by ``rst_cfg_n``,
 not at the next clock edge, and each is held low by its domain's
-synchronized reset until that releases, so a pulse of the pin that spans no
-clock edge leaves them low as well. No port accepts a transfer while the
-logic behind it is in reset.
+synchronized reset until that releases, which also covers a pulse of the
+pin that spans no clock edge: one of ``rst_core_n`` of at least 500 ps,
+and one of ``rst_cfg_n`` of any width (interface notes, sections 6.1 and
+6.2). No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone empties the pipeline, frees both halves, flushes the
 edge queue, drops ``res_tvalid`` and clears the counters and the sticky
@@ -1333,7 +1334,8 @@ No transfer while the logic       a pin pulse that spans no ``clk_core``      ``
 behind a port is in reset (6.1)   edge clears the synchronizer at once, but   loader and the edge queue,
                                   the readies and ``res_tvalid`` are 1 again  ``head_valid_q & rst_n & rst_async_n`` in
                                   at the next edge, where the units are       the result packer: the synchronized reset
-                                  still in reset                              holds them low to the third edge
+                                  still in reset                              holds them low to the third edge after
+                                                                              a pulse of at least 500 ps (22.4)
 Status reads in a core reset      ``core_in_reset`` rises with the pin, the   the read multiplexer shows the copy's
 read 0x00000002 and zero (6.1)    copy is cleared at the next ``clk_cfg``     valid bit, flags and counters only while
                                   edge, and a read seen at that edge mixes    ``core_in_reset`` is clear
@@ -1404,10 +1406,13 @@ them:
 
 The pin's own gate keeps its bound of one period less the output budget.
 The path through the synchronizer's clear is not timed by the sign-off,
-whose timer leaves clear arcs out; with them timed (runs/resets_eco.rst)
-the synchronized reset reaches the ports 470 to 509 ps after the pin
-falls at the slow corner, against 154 to 282 ps for the pin's own gate
-(integration notes, section 14).
+whose timer leaves clear arcs out; ``make RESETS=1 report-reset-pulse``
+times it with them at each corner. At SS it reaches the ports later than
+the pin's bound, so the ports stay low only after a pulse of
+``rst_core_n`` long enough that the pin's own gate is still closed when
+the synchronized reset arrives. That sets the shortest pulse of the
+interface notes (section 6.1), and the integration notes (section 14.2)
+give the figures.
 
 22.5 Proofs, tests and checks
 -----------------------------

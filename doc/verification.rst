@@ -885,6 +885,13 @@ Test (run)                Drives                                    Checks
                           RECORDS read back to back                 (interface notes, section 5)
 ========================  ========================================  ==============================================
 
+The pulses of ``core_reset_pulse`` are 126 to 153 ps wide, narrower than
+the 500 ps that the interface notes ask of ``rst_core_n`` (section 6.1).
+The bench runs the RTL and the netlists with no gate or wire delay, where
+the synchronized reset holds the ports from the pin's fall on, so the test
+judges the RTL's terms and not the layout's timing of the reset's paths,
+which ``make RESETS=1 report-reset-pulse`` gives (runs/reset_pulse.rst).
+
 Before and after the mend (runs/resets_eco.rst; ``make resets-on-3.2``
 repeats the first column):
 

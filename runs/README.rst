@@ -140,6 +140,9 @@ Record                        Runs
                               spares, port timing, tests, and 3.3-signoff
                               with its record run
 ``release_3_3.rst``           the release run of 3.3
+``reset_pulse.rst``           3.3's final layout: the reset pins' paths to
+                              the ports that they gate at SS, TT and FF,
+                              and the shortest pulses that it covers
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
