@@ -59,7 +59,12 @@ ps for ``cfg_ack`` (``clk_cfg``, 4,000 ps).
   the synchronized reset reaches the three ports later than the bound at
   SS (469 to 509 ps) and at ``edge_tready`` and ``res_tvalid`` at TT; at
   FF it is within. After a pulse shorter than the gap, a port is high again
-  inside the budget of the next ``clk_core`` edge. A pulse of at least
+  inside the budget of the next ``clk_core`` edge, at which the units
+  behind the ports reset: in a probe session on the same database at SS,
+  with the clear arcs timed, the synchronized reset reached the D inputs
+  of the loader's and the edge queue's ``ready_q`` and the packer's
+  ``head_valid_q`` 579.9, 557.4 and 543.8 ps after the pin's fall, with
+  68.1, 87.5 and 105.2 ps of slack against the bound of one period. A pulse of at least
   378.4 ps keeps all three low at every corner; interface notes, section
   6.1, ask for at least 500 ps, 121.6 ps above it.
 - ``rst_cfg_n``: the synchronized reset reaches ``cfg_ack`` within 977.1 ps
