@@ -10,9 +10,12 @@ Release 3.3: the shortest reset pulses it covers
 =====
 
 ``make RESETS=1 THREADS=8 report-reset-pulse`` at commit fad1626 on the
-working build of release 3.3, rebuilt that day by ``make RESETS=1 final``
-from 3.2's spare stage on, with the final DEFs of 3.1, 3.2 and 3.3 at
-their release checksums (99bb8c33, a730dbff, e9e1690f). Each corner is
+working build of release 3.3. On the new checkout, ``make RESETS=1 final``
+(at b766584, 7 minutes) had first run 3.1's final check, 3.2's
+measurement, plan and spare stage and 3.3's edits, routing and splice
+again, since those rules follow file dates; the final DEFs of 3.1, 3.2
+and 3.3 came out at their release checksums (99bb8c33, a730dbff,
+e9e1690f). Each corner is
 read in a session of its own with that corner's Liberty (the SRAM's
 typical view at every corner), the final SPEF, 3.3's functional
 constraints, propagated clocks and the views' timer settings; the
