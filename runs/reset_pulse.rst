@@ -18,7 +18,7 @@ and 3.3 came out at their release checksums (99bb8c33, a730dbff,
 e9e1690f). Each corner is
 read in a session of its own with that corner's Liberty (the SRAM's
 typical view at every corner), the final SPEF, 3.3's functional
-constraints, propagated clocks and the views' timer settings; the
+constraints with their 5% early and late derates, propagated clocks and the views' timer settings; the
 synchronizers' clear arcs are timed for the third column only. Figures in
 ps from the pin's edge, the constraints' driving cell included, as the
 sign-off counts them; the earliest rise is a min-delay path.
