@@ -129,3 +129,10 @@ minutes by estimate, over the aim of 30 and far inside the 180 allowed. A second
 5475387 (the release commit) beside its release run, also gave 38 passed,
 0 failed in 2,949 s, its 3.3 steps 765 s. No step moved to ``make
 signoff``: each of 3.3's steps judges its mends.
+
+A dry run of 4d349c0 on a fresh clone, empty HOME, cores 0 to 14, with
+nothing else running but one short timing session on cores 11 to 14:
+38 passed, 0 failed, 2,593 s (43 minutes), over the aim of 30. Its 3.3
+steps took 618 s; the longest steps were ``spares-stage`` 333,
+``function`` 275, ``resets-function`` 256, ``early`` 215,
+``low-power-early`` 202 and ``resets-on-3.2`` 200 s.
