@@ -210,9 +210,12 @@ signoff: signoff-build
 
 # One build's sign-off: 1.0 by default, 1.1 with ECO=1, 2.0 with LANES8=1, 3.0
 # with GRADE1500=1, 3.1 with LOW_POWER=1, 3.2 with SPARES=1, 3.3 with
-# RESETS=1. The logs of the own checks go to
+# RESETS=1. Its prerequisites are every file that the configuration names:
+# the synthesized netlist (files.synth) besides the final database, GDS and
+# views, and, where a release's sources are patched copies, those copies
+# (resets/resets.mk). The logs of the own checks go to
 # build/signoff/NAME_own.
-signoff-build: $(BUILD)/6_final.gds views
+signoff-build: $(BUILD)/1_synth.v $(BUILD)/6_final.gds views
 	@mkdir -p $(OWN_LOGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

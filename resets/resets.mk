@@ -103,6 +103,11 @@ SPARE_LIST := $(RESETS_START)/spares/spare_cells.csv
 
 OWN_CHECKS += check-reset-assertions check-reset-lef-pins
 
+# The layout is made from 3.2's, not from 3.3's synthesis, so nothing on the
+# way to the final database makes the patched sources or the synthesized
+# netlist that the sign-off's design, bench and netlist checks read.
+signoff-build: $(RESETS_SRC)/applied $(BUILD)/1_synth.v
+
 endif
 
 # ----------------------------------------------------------------------------
