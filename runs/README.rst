@@ -59,6 +59,7 @@ eco-1.1           2026-12-22  a203fed  10     final  75,015  +24.0   0.0     +12
 3.3-run3          2026-12-24  259b5f5  8      final  \-      +17.4   0.0     +12.9  \-        0    \-
 3.3-signoff       2026-12-24  259b5f5  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
 3.3-release       2026-12-25  5475387  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
+3.3-make-signoff  2026-12-26  fdaafa7  8      final  68,976  +18.3   0.0     +12.5  0         0    10,670.0
 ================  ==========  =======  =====  =====  ======  ======  ======  =====  ========  ===  ========
 
 The sign-off runs count placed cells as the sign-off command does, without
@@ -143,6 +144,9 @@ Record                        Runs
 ``reset_pulse.rst``           3.3's final layout: the reset pins' paths to
                               the ports that they gate at SS, TT and FF,
                               and the shortest pulses that it covers
+``make_signoff.rst``          3.3-make-signoff: the sub-makes of ``make
+                              signoff`` on a clean checkout of fdaafa7,
+                              every release from 1.0 to 3.3
 ============================  =============================================
 
 The 3.0 trials (runs/grade1500_trial.rst) are release 3.0's flow in its
@@ -180,4 +184,8 @@ constraints (its WNS and TNS are those of the two ports), run 2 with them
 and without the gates of bit 1, run 3 as committed in 259b5f5; their
 slacks are the flow's report on the routed database. 3.3-signoff is the whole sign-off of run 3's layout on
 the working build, and 3.3-release the release run on a clean checkout of
-5475387 (runs/release_3_3.rst), whose final DEF is the same.
+5475387 (runs/release_3_3.rst), whose final DEF is the same. 3.3-make-signoff is 3.3's sign-off among the sub-makes of
+``make signoff`` on a clean checkout of fdaafa7 (runs/make_signoff.rst),
+whose final DEF is the same; the final DEFs of 1.0 to 3.2 in that run
+are at their release checksums, so their rows are those of their release
+runs.

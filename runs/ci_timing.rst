@@ -136,3 +136,10 @@ nothing else running but one short timing session on cores 11 to 14:
 steps took 618 s; the longest steps were ``spares-stage`` 333,
 ``function`` 275, ``resets-function`` 256, ``early`` 215,
 ``low-power-early`` 202 and ``resets-on-3.2`` 200 s.
+
+A dry run of fdaafa7 on a fresh clone, empty HOME, cores 10 to 14 (the
+flow's steps pinned there with ``CPUS=10-14``, 8 threads), beside 3.3's
+sign-off on a clean checkout (runs/make_signoff.rst) on cores 0 to 9:
+38 passed, 0 failed, 3,212 s (54 minutes). Its longest steps were
+``spares-stage`` 425, ``resets-function`` 326, ``function`` 322,
+``early`` 253 and ``resets-on-3.2`` 241 s.

@@ -40,7 +40,42 @@ resets-spare-list`` had rebuilt 3.1, 3.2 and 3.3 from a clean build folder:
   PASS  check-reset-assertions
   PASS  check-reset-lef-pins
 
-The last run over every release, ``make signoff``, is that of 3.1. These lines close the release run of 3.1, ``make signoff
+These lines are from the sub-makes of ``make signoff`` on a fresh clone of
+commit fdaafa7 with a clean build folder, without the release bars
+(runs/make_signoff.rst): 3.3's ``make RESETS=1 signoff-build`` first,
+the items of its sign-off that read its sources or its synthesized
+netlist and its verdict, then the verdicts of 1.0 to 3.2 in the order of
+``make signoff``, and 3.2's open own check.
+
+::
+
+  PASS  size         2 of 2 items passed, 67 s
+  PASS  design       14 of 14 items passed, 120 s
+  PASS  equiv        6 of 6 items passed, 217 s
+  PASS  macros       7 of 7 items passed, 315 s
+  PASS  bench        16 of 16 items passed, 1490 s
+  PASS  rtl          7 of 7 items passed, 1548 s
+  PASS  coverage     3 of 3 items passed, 1644 s
+  PASS  gatesim      24 of 24 items passed, 1766 s
+  PASS  power        4 of 4 items passed, 1785 s
+  PASS  ir           2 of 2 items passed, 1916 s
+  SIGNOFF PASS epc_engine_resets: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  SIGNOFF PASS epc_engine: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+  SIGNOFF PASS epc_engine_eco: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  SIGNOFF PASS epc_engine_lanes8: 29 passed; not applicable: frozen,
+      antenna, rebuilt, levels, faults
+  SIGNOFF PASS epc_engine_grade1500: 29 passed; not applicable: frozen,
+      antenna, rebuilt, levels, faults
+  SIGNOFF PASS epc_engine_low_power: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  SIGNOFF PASS epc_engine_spares: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+  OPEN  check-spares  (build/signoff/epc_engine_spares_own/check-spares.log)
+
+The last ``make signoff`` with the release bars is that of 3.1. These lines close the release run of 3.1, ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` on a fresh clone of commit
 2a276aa (runs/release_3_1.rst). It rebuilt releases 1.0, 1.1, 2.0, 3.0 and
 3.1 from a clean checkout and ran each one's whole sign-off with the
