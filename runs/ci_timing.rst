@@ -143,3 +143,6 @@ sign-off on a clean checkout (runs/make_signoff.rst) on cores 0 to 9:
 38 passed, 0 failed, 3,212 s (54 minutes). Its longest steps were
 ``spares-stage`` 425, ``resets-function`` 326, ``function`` 322,
 ``early`` 253 and ``resets-on-3.2`` 241 s.
+
+A dry run of bcbb76f on a fresh clone, empty HOME, cores 0 to 14, with
+nothing else running: 38 passed, 0 failed, 2,951 s (49 minutes).
